@@ -1,0 +1,211 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below is a failing case worked through
+the plan. The fix is part of the specification, and the last column names the
+testbench run (``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last fragment of a 1,520-byte datagram allocates a context, and the
+       first fragment reads the same set one cycle later, before the
+       single-ported RAM has taken the write. The datagram gets two contexts
+       and never completes. Two new keys of one set can take one way.
+     - serious
+     - Way valid and state bits in flops, a RAM write buffer, and every
+       decision forwarded to later lookups of its set. The cost under
+       one-beat fragments is stated.
+     - ``lookup`` (the pair in both orders, two new keys of one set in
+       adjacent cycles, a one-beat flood). Life-cycle model.
+   * - R2
+     - A 4,008-byte datagram in order: the first fragment is stored, the
+       others go slow, and the stored part waits for age-out. The host never
+       gets the datagram. The same happens when the pool runs out or the set
+       is full.
+     - serious
+     - The fragment length travels with every beat, so oversize is known at
+       lookup. A slow context flushes its stored granules as slow fragments,
+       and a full set gives up its oldest way after flushing it.
+     - ``slow`` (4,008 bytes in order and reversed, pool exhaustion
+       mid-datagram, full set).
+   * - R3
+     - Under BSD, one stored fragment of bytes 0 to 127 and two stored
+       fragments 0 to 31 and 32 to 127 give the same coverage, but a new
+       fragment 16 to 127 must keep different bytes. Under Windows the winner
+       depends on the new fragment's end, known only at its last beat.
+     - serious
+     - Policies are defined on covered runs with the fragment's end known at
+       its first beat. The cases that differ from a host that keeps fragment
+       extents are listed, and any byte difference raises evasion.
+     - ``policy`` (every policy against the worked cases and the listed
+       differences).
+   * - R4
+     - The ager releases a context while a late fragment's lookup has hit it,
+       while its fragment is still in the steer, or while its complete
+       datagram waits for the egress. Pages leak or are reused before they
+       are read. A late duplicate overwrites pages not yet read.
+     - serious
+     - The ager proposes, the bank releases and reports, and the way is freed
+       only on the report. Every command carries a generation bit. A
+       complete datagram is never written.
+     - ``release`` (age-out during a fragment, during a readout under
+       back-pressure, a duplicate after completion). Life-cycle model.
+   * - R5
+     - After a core reset in mid-traffic the context RAM still marks a
+       context valid while the bank's free-page bitmap says every page is
+       free. After scan shift the RAMs hold random valid bits.
+     - serious
+     - Valid and state bits are flops cleared by reset, a new context starts
+       from an empty row, the wrappers hold chip enable low in shift, and the
+       policy table keeps its contents.
+     - ``core_reset`` (reset in mid-traffic, the next fragment of a stored
+       datagram in the first cycle after reset).
+   * - R6
+     - A ring write changes ``TIMEOUT`` from 0x0100 to 0x00FF and the core
+       samples 0x0000 for a cycle, releasing every context it checks. A ring
+       reset does the same.
+     - serious
+     - Every configuration value crosses by request and acknowledge into core
+       copies. A ring reset crosses as one event.
+     - ``ring`` (timeout changed in mid-traffic), ``ring_reset`` (ring reset
+       alone in mid-traffic). Crossing check of sign-off.
+   * - R7
+     - A fragment ends at granule 56 with granule 56 pending, and two other
+       contexts evict its row: the datagram completes with 8 stale bytes. The
+       fragments A (0 to 56), C (115 to 124) and B (57 to 114) back to back
+       need extra pool cycles at both ends of B and stall its beats.
+     - serious
+     - The pending granule is flushed on eviction, and a write buffer joins
+       split quarters and drains in free macro cycles. A reader waits until
+       the buffer holds nothing of its page.
+     - ``pool`` (eviction with a pending granule, the A, C, B order).
+       Bank-pipeline model. No-stall assertion.
+   * - R8
+     - While the merge drains a datagram of bank 0, a 16-beat fragment for
+       bank 0 takes every pool cycle, and the egress stops although banks 1
+       to 3 hold datagrams. The workload's egress falls to about 0.75 beats a
+       cycle.
+     - serious
+     - The egress is channelized by bank, and the merge takes one beat a
+       cycle by round robin among channels with data.
+     - ``workload`` (egress figure), ``egress`` (four full channels,
+       ``out_ready`` random and held low).
+   * - R9
+     - With all six macros of a bank in the north, 2,104 macro nets cross the
+       line under the macros, 107% of the tracks after derating.
+     - serious
+     - The logic that serves a macro sits in the channel that its pins face:
+       pool macros as two facing pairs, coverage and page-table macros facing
+       the row-cache channel.
+     - ``fru_bank`` placement and global route with its congestion map (flow
+       run 6 on the first bank RTL), and the band cut counts in the
+       specification.
+   * - R10
+     - A chain of two-to-one merge stages gives bank 3 half the egress and
+       banks 0 and 1 an eighth each.
+     - minor
+     - One round-robin grant carried along the chain.
+     - ``egress`` (round robin over four full channels).
+   * - R11
+     - A cached beat behind an uncached overlapping beat finishes exactly at
+       the six-cycle limit.
+     - minor
+     - The bank pipeline is given cycle by cycle with its worst case (see
+       R22).
+     - ``workload`` verdict-latency figure and its assertion.
+   * - R12
+     - The cell estimates leave out about 5,600 flops of the top's registers
+       and 1,700 to 2,200 credit-buffer flops a bank.
+     - minor
+     - The first synthesis gives the planned sizes, which are corrected,
+       neither padded nor cut.
+     - First synthesis of every level (flow runs 3, 6 and 7).
+   * - R13
+     - Balancing to the timing views leaves each boundary bit 30 to 60 ps
+       short of hold at the fast corner.
+     - minor
+     - Balance on flat fast-corner timing, facing registers within 10 ps,
+       views one corner a session without input drivers.
+     - Flat timing run and hold-buffer area check.
+   * - R14
+     - The top's M7 straps cannot reach the context partition's M5 supply
+       pins, since both run vertically.
+     - minor
+     - Top M6 straps over ``u_context``.
+     - Top grid check and IR run.
+   * - R15
+     - A full alert queue loses evasion.
+     - minor
+     - ``out_evasion`` on the last beat of every datagram.
+     - ``egress`` (``alert_ready`` held low).
+   * - R16
+     - A synchronous reset behind a closed clock gate never takes effect.
+     - minor
+     - Clock gates are forced open while their domain is in reset.
+     - Four-state simulation after reset.
+   * - R17
+     - A ring write to the policy table competes with lookups for a
+       single-ported RAM.
+     - minor
+     - The policy is read only at allocation, and a ring access takes a free
+       cycle within a stated bound.
+     - ``ring`` (policy writes under traffic).
+   * - R18
+     - A core reset in mid-fragment leaves the ingress counting beats out of
+       step with the parser, which has no first-beat flag.
+     - serious
+     - New port ``in_sop``. After a core reset the ingress discards beats
+       until ``in_sop``, with one ``ALERT_CUT`` record.
+     - ``core_reset`` (reset in mid-fragment), ``cut``.
+   * - R19
+     - A datagram pushed out of a full set is split between the host and the
+       table: its first fragment passes slow, the rest gets a context that
+       never completes, and the datagram is lost.
+     - serious
+     - A timed-out incomplete context is flushed slow on release, like a
+       set-full eviction. The integration notes state how long the host must
+       hold a partial datagram.
+     - ``slow`` (full set), ``release`` (incomplete contexts time out).
+       Life-cycle model.
+   * - R20
+     - The planned 450 ps of insertion leaves no time for the egress
+       (450 + 385 + 25 > 853 ps) and the alert outputs, and ingress hold then
+       needs delay on about 640 inputs.
+     - serious
+     - Insertion derived from the port budgets: port registers at about
+       300 ps at the slow corner, every other sink within 100 ps. Ingress
+       hold budgeted at the fast corner.
+     - Flat timing run at both corners and the clock report.
+   * - R21
+     - One-beat fragments at granule offsets 1, 17 up to 241, then 9, 25 and
+       on, split quarter 0 of every page and need more accesses to pool
+       macro 0 than its one port gives.
+     - serious
+     - A write buffer of 19 low and 19 high halves a bank, in which partners
+       join, so each quarter is written once. The bound is stated.
+     - ``pool`` (one-beat fragments on split quarters). Bank-pipeline model.
+   * - R22
+     - Beats queued behind overlapping beats miss the six-cycle verdict,
+       because an overlap holds the coverage stage for two cycles.
+     - serious
+     - The verdict leaves from the coverage stage as each beat arrives. Only
+       the pool access and byte comparison queue, and a difference is
+       reported as an alert and in ``out_evasion``.
+     - ``pool`` (overlapping beats back to back), ``workload``
+       verdict-latency figure and its assertion.
+
+The testbench holds every run named above. Whether each passes is recorded
+with the runs, not here. The life-cycle model and the bank-pipeline model
+have run, and the specification gives what they found. The flat timing run,
+the clock report, the grid check, the IR run and the four-state simulation
+have not run yet.

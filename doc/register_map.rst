@@ -1,0 +1,234 @@
+============
+Register map
+============
+
+You configure hvar-fru and read its counters over the chip's 16-bit register
+ring, a daisy chain that runs on ``ring_clk`` (200 MHz). The unit is one node
+on the ring, with the node id given by the top parameter ``RING_NODE_ID``
+(default 0x00). Every register is 16 bits and lives in the ring clock domain.
+Configuration reaches the core through a handshake, and the counters are read
+from shadows that the core refreshes.
+
+Ring protocol
+=============
+
+The node passes every word from ``ring_in_*`` to ``ring_out_*`` with a latency
+of exactly 3 ring cycles, whether or not it answers the frame. A word is
+present when its valid bit is high.
+
+A frame is three words in consecutive cycles: header, address and data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Header bits
+     - Meaning
+   * - [15:12]
+     - Opcode: 1 write, 2 read, 9 write reply, 10 read reply.
+   * - [11:8]
+     - Zero. Passed unchanged.
+   * - [7:0]
+     - Node id.
+
+A frame starts with a valid word that follows a cycle without a valid word,
+or that directly follows the third word of a frame. Frames may follow each
+other without a gap, and the gaps between frames may have any length.
+
+The node answers a frame whose node id equals ``RING_NODE_ID`` and whose
+opcode is write or read, in place:
+
+* A write is performed when its data word arrives. The frame leaves as a write
+  reply (opcode 9) with its address and data unchanged.
+* A read leaves as a read reply (opcode 10), with its address unchanged and
+  the register's value in the data word, as the register stood when the
+  data word arrived.
+
+Every other frame passes unchanged, replies and frames for other nodes
+included. A frame cut short by a gap is not answered as a whole: its words
+pass unchanged, except that its header is still turned into a reply. A write to a read-only or unmapped address changes nothing and is
+answered like any write. A read of an unmapped address returns 0. Bits that a
+register does not have read as 0 and are ignored when written.
+
+During a ring reset the node passes no word and answers nothing. A frame in
+progress when the reset starts is lost. See the specification for the first
+ring cycle after the reset.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xF4A1
+     - [15:0] identifies the unit.
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - [0] enable ingress. [1] clear counters: writing 1 clears every
+       counter. The bit reads 1 until the clear has reached the core.
+   * - 0x0002
+     - ``TIMEOUT``
+     - RW
+     - 0x0100
+     - [15:0] age limit of a context in ager ticks.
+   * - 0x0003
+     - ``TICK_SHIFT``
+     - RW
+     - 0x000A
+     - [3:0] an ager tick is 2\ :sup:`TICK_SHIFT` core cycles.
+   * - 0x0004
+     - ``ROOM_LOW``
+     - RW
+     - 0x0010
+     - [15:0] the allocator avoids a bank with fewer free pages.
+   * - 0x0005
+     - ``ALERT_MASK``
+     - RW
+     - 0x00FE
+     - [15:0] bit *t* enables alert type *t* (1 to 7). The other bits have
+       no type.
+   * - 0x0010
+     - ``POLICY_ADDR``
+     - RW
+     - 0x0000
+     - [8:0] policy table index (destination).
+   * - 0x0011
+     - ``POLICY_DATA0``
+     - RW
+     - 0x0000
+     - [15:0] entry bits [15:0].
+   * - 0x0012
+     - ``POLICY_DATA1``
+     - RW
+     - 0x0000
+     - [15:0] entry bits [31:16].
+   * - 0x0013
+     - ``POLICY_DATA2``
+     - RW
+     - 0x0000
+     - [15:0] entry bits [47:32].
+   * - 0x0014
+     - ``POLICY_DATA3``
+     - RW
+     - 0x0000
+     - [15:0] entry bits [63:48].
+   * - 0x0015
+     - ``POLICY_CMD``
+     - RW
+     - 0x0000
+     - Write 1: write ``POLICY_DATA`` into entry ``POLICY_ADDR``. Write 2:
+       read entry ``POLICY_ADDR`` into ``POLICY_DATA``. Other values do
+       nothing. Reads [15] busy and [1:0] the last command taken.
+   * - 0x0020 to 0x003B
+     - Counters
+     - RO
+     - 0
+     - 32-bit counters, low half at 0x0020 + 2\ *n*, high half at
+       0x0021 + 2\ *n*.
+   * - 0x0040
+     - ``VERDICT_LATENCY_MAX``
+     - RO
+     - 0
+     - [3:0] worst verdict latency of all banks in cycles from B0.
+   * - 0x0041 to 0x0044
+     - ``BANK_FREE0`` to ``BANK_FREE3``
+     - RO
+     - 0
+     - [8:0] free pages of bank 0 to 3.
+
+The configuration registers keep their values over a core reset. A ring
+reset returns them to the values above. A write changes the register at once,
+so a read directly after it returns the new value. The core takes the new
+value when the handshake is acknowledged, from which point it applies as the
+interface document says.
+
+Policy table
+------------
+
+The policy table holds 512 entries of 64 bits in the core, laid out as in the
+specification. Its contents after power-up are undefined, and it keeps them
+over both resets, so you write every entry that can be used before you enable
+traffic. To write an entry, write ``POLICY_ADDR`` and the four
+``POLICY_DATA`` registers, then write 1 to ``POLICY_CMD``. To read one, write
+``POLICY_ADDR``, write 2 to ``POLICY_CMD``, wait until busy reads 0 and read
+the ``POLICY_DATA`` registers, which then hold the entry. While busy reads 1,
+writes to ``POLICY_CMD``, ``POLICY_ADDR`` and the ``POLICY_DATA`` registers
+are ignored.
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - *n*
+     - Low half
+     - Counts
+   * - 0
+     - 0x0020
+     - Ingress beats taken, discarded ones included.
+   * - 1
+     - 0x0022
+     - Egress beats delivered.
+   * - 2
+     - 0x0024
+     - Datagrams completed.
+   * - 3
+     - 0x0026
+     - Slow fragments sent.
+   * - 4
+     - 0x0028
+     - Alert records delivered.
+   * - 5
+     - 0x002A
+     - Alert records dropped because the queue was full.
+   * - 6
+     - 0x002C
+     - Datagrams and slow fragments delivered with ``out_evasion``.
+   * - 7
+     - 0x002E
+     - Timeout releases decided by the ager, including releases that the
+       bank absorbs because the datagram completed.
+   * - 8
+     - 0x0030
+     - Fragments that found their set full.
+   * - 9
+     - 0x0032
+     - Contexts that ran out of pages (no-room records of the banks, masked
+       or dropped ones included).
+   * - 10
+     - 0x0034
+     - Fragments that made their context slow by length.
+   * - 11
+     - 0x0036
+     - Stale commands.
+   * - 12
+     - 0x0038
+     - Cut fragments, discarded runs and zero-length fragments (2 when a
+       zero-length fragment cuts an open one).
+   * - 13
+     - 0x003A
+     - Overlapping beats.
+
+Counters are 32 bits, wrap, and are cleared by a core reset and by
+``CONTROL[1]``. The clear takes effect in the core cycle after the copy that
+carries it is taken, and increments of that cycle and the one before are
+lost. Read the low half first: the read of a low half keeps the high
+half of the same shadow, and the next read of that counter's high half
+returns the kept value, so the pair is consistent. The shadows, the latency
+maximum and the free-page counts read 0 after a ring reset until the core has
+refreshed them, which takes well under a microsecond.
+``VERDICT_LATENCY_MAX`` is the largest of the banks' own maxima, which only a
+core reset clears.

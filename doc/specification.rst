@@ -1,0 +1,1489 @@
+=========================
+hvar-fru specification
+=========================
+
+hvar-fru reassembles fragmented IP datagrams of up to 2,048 bytes for one 400G
+port of the intrusion-prevention chip. It takes fragments from the parser as
+512-bit beats, stores them in payload pools, resolves overlaps by the
+destination's policy, and sends complete datagrams to the inspection engine.
+Datagrams that it cannot or may not reassemble go out on the same egress,
+tagged for the host slow path. Overlaps whose bytes differ are reported as
+evasion. The unit runs at 1,171.875 MHz (853 ps) in ASAP7 and takes and
+delivers one beat per cycle.
+
+The design has three levels. The top ``hvar_fru`` holds the ingress, the
+aligner, the steer, the egress merge, the alert queue and the ring node. The
+context partition ``fru_context`` (instance ``u_context``) finds or allocates
+the context of every fragment and ages stale contexts out. Four copies of the
+bank partition ``fru_bank`` (``u_bank0`` to ``u_bank3``) each hold 64 contexts
+with their coverage, page tables and a 16 KB payload pool. Both partitions are
+hardened and placed as blocks in the top.
+
+You find the ports of every level in the interface document, the registers in
+the register map and the duties of the chip around the unit in the integration
+notes.
+
+Units and encodings
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Definition
+   * - Granule
+     - 8 bytes. Coverage bit *i* of a context covers datagram bytes 8\ *i*
+       to 8\ *i* + 7.
+   * - Page
+     - 64 bytes, 8 granules. Page *p* of a datagram holds granules 8\ *p* to
+       8\ *p* + 7.
+   * - Quarter
+     - 16 bytes, 2 granules. Quarter *q* of a page holds bytes 16\ *q* to
+       16\ *q* + 15 and lives in pool macro *q*.
+   * - Datagram
+     - At most 2,048 bytes, 256 granules, 32 pages.
+   * - Beat
+     - 64 bytes on a 512-bit bus, byte 0 in bits [7:0].
+
+A fragment is given by its offset in granules (``in_offset``, as in the IP
+header), its length in bytes (``in_length``) and its more-fragments flag
+(``in_more``). Its end byte is offset × 8 + length. Its start granule is *s* =
+offset and its end granule *e* is the granule of its last byte. Every fragment
+but the last has a length that is a multiple of 8, so only a last fragment can
+end inside a granule. The total length of a datagram becomes known from its
+first last fragment (``in_more`` = 0) and is offset × 8 + length. The unit does
+not check a fragment against this rule or against the known total length.
+
+Beat *k* of a fragment holds fragment bytes 64\ *k* to 64\ *k* + 63 and covers
+datagram granules *s* + 8\ *k* to *s* + 8\ *k* + 7 (fewer in the last beat).
+The aligner rotates every beat by *s* mod 8 granules, so that aligned slot
+*j* (bytes 8\ *j* to 8\ *j* + 7 of the aligned beat) holds the granule whose
+datagram index is congruent to *j* mod 8. An aligned beat then spans page
+*P* = (*s* + 8\ *k*) / 8 in slots *j* ≥ *s* mod 8 and page *P* + 1 in slots
+*j* < *s* mod 8. Its granule mask has one bit a slot, set where the slot holds
+fragment bytes.
+
+A context is named ``{way, set}`` (8 bits). The way number is the bank number,
+so bank *w* holds the contexts ``{w, 0}`` to ``{w, 63}``. The key has 96 bits:
+``key[95:16]`` is the flow handle given by the parser and ``key[15:0]`` the IP
+identification. The set of a key is the exclusive or of its sixteen 6-bit
+fields ``key[6i+5:6i]``. The destination index is ``key[24:16]``, the low 9
+bits of the flow handle.
+
+A policy table entry has 64 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - [2:0]
+     - Overlap policy: 0 first, 1 last, 2 BSD, 3 BSD-right, 4 Linux,
+       5 Windows, 6 Solaris. Code 7 is treated as first.
+   * - [3]
+     - Slow path only. Every fragment of this destination goes to the host,
+       tagged slow, and no overlap is resolved.
+   * - [63:4]
+     - Reserved, written as zero.
+
+Data flow
+=========
+
+A beat moves west to east through five stages.
+
+1. Ingress. The top registers the beat at the west edge, counts the beats of
+   the fragment from ``in_sop`` and sends the first beat's key, offset, length
+   and flag to the context partition as one lookup. The aligner rotates the
+   beat, which then waits in a delay line for the lookup's result.
+2. Lookup. The context partition hashes the key to its set, compares the
+   keys of the set's four ways and returns the context, its generation, its
+   policy and whether it is new or slow. Results leave in lookup order.
+3. Steer. The top joins each aligned beat to its fragment's result and sends
+   it as a command on the bank bus, with a one-hot bank select. All commands
+   for one bank travel in one ordered stream.
+4. Bank. The bank tests and sets the beat's coverage bits, returns the
+   overlap verdict, writes the beat into its pool (after a byte comparison
+   where the beat overlaps) and, when the datagram is complete, reads its pages
+   in order into its output queue.
+5. Merge. The top takes one beat a cycle from the four bank channels by round
+   robin and sends it on the east edge.
+
+Every partition port is registered next to its pin, and flow control across
+every partition boundary uses credits. A receiver returns one credit pulse for
+each entry that it frees. A sender starts with no credit and receives its
+initial credits as pulses after the receiver has left reset.
+
+Ingress
+=======
+
+The ingress accepts a beat when ``in_valid`` and ``in_ready`` are both high.
+A beat with ``in_sop`` starts a fragment. The ingress takes the key, offset,
+length and flag from that beat and ignores them on the later beats, which
+repeat them. A fragment has ⌈length / 64⌉ beats.
+
+The ingress cuts a fragment in these cases, raises one ``ALERT_CUT`` record
+for it and counts it as a cut fragment:
+
+* A beat with ``in_sop`` arrives before the current fragment has all its
+  beats. The beats already taken stay where they went, and the new fragment
+  starts. The record gives the cut fragment's offset and key.
+* A beat without ``in_sop`` arrives when no fragment is open, as after a core
+  reset in mid-fragment. The ingress discards beats until the next beat with
+  ``in_sop``. The whole discarded run gives one alert, with the offset and key
+  of its first beat.
+* A fragment has length zero. Its one beat is discarded.
+
+A fragment is looked up as soon as its first beat is taken, so a cut fragment
+has already been looked up, and its commands carry its full length. The steer
+closes it with one more beat command that has an empty mask and
+``cmd_last``, so the bank ends the fragment and keeps what arrived.
+
+``CONTROL[0]`` (enable ingress) holds ``in_ready`` low when cleared. It takes
+effect at a fragment boundary: a fragment in progress is completed first.
+
+Lookup pipeline
+===============
+
+The context partition keeps the state (free, normal, slow, releasing) and
+the generation bit of all 256 ways in flops, with the allocation order of the
+ways of each set. The stored key, the total length (12 bits and a known flag),
+the time stamp (16 bits) and the policy of each way are kept in the two
+context RAMs, one 128-bit field a way. Word *s* of ``u_context_ram0`` holds
+ways 0 and 1 of set *s*, word *s* of ``u_context_ram1`` ways 2 and 3. The key
+is stored without its low 6 bits, which the set gives back.
+
+Cycle by cycle
+--------------
+
+Cycle C0 is the cycle in which ``lookup_valid`` is at the context
+partition's pins. Lookups that cannot issue wait in a queue of
+``LOOKUP_CREDITS`` (6) entries, one of them the head register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - C1
+     - Pin register. Hash the key to its set. Issue: read word *set* of both
+       context RAMs and the destination's entry of the policy table.
+   * - C2
+     - Take the RAM words, with any newer word from the write buffer over
+       them, and compare the stored keys of the four ways. Take over the word
+       and key of a decision made on the same set in this cycle. Check
+       whether the set may be full.
+   * - C3
+     - Decide hit, allocation or pass for a lookup, the release of a queued
+       set-full eviction, or a timeout release for an ager read. Update the
+       way flops, queue the RAM write and load the result register.
+   * - C4
+     - Result at the pins (``result_valid``).
+
+A lookup that waits in the queue adds one cycle for each cycle of waiting.
+One operation issues a cycle: a queued set-full release first, then an ager
+read that has waited 63 cycles, then a lookup, then any other ager read. Every
+operation reads both context RAMs at its set and goes through the same
+pipeline, so a release is decided in C3 of its own read.
+
+Set forwarding
+--------------
+
+Every decision is made in C3. It reaches the way flops and the write buffer
+at the end of that cycle, and a lookup of the same set that is in C2 at that
+moment takes the decision's word and key over directly. A lookup therefore
+always sees the decisions of every lookup before it. Two fragments of one new
+datagram in adjacent cycles find one context, whichever arrives first, and
+two or three new keys of one set in adjacent cycles get different ways.
+
+The write buffer holds 3 words of 256 bits. A write carries the whole word
+of the way's RAM, that is the word read in C2 with the changed way's field,
+and a write to a word that is already in the buffer rewrites that entry.
+
+RAM cost under one-beat fragments
+---------------------------------
+
+Each context RAM does one access a cycle. Every lookup reads both RAMs in C1.
+A write is needed when a context is allocated, when the total length of a
+context becomes known, and on the first hit of a context in each ager tick,
+which refreshes its time stamp. The ager reads one word for each set that
+holds a normal or slow way. Writes leave the buffer in cycles without a read,
+each RAM writing its own oldest entry.
+
+A lookup issues only while the buffer has room for every lookup in C2 and C3
+besides it. A fragment of *n* beats gives *n* − 1 cycles without a lookup,
+enough for its writes when *n* ≥ 2. A one-beat fragment gives none. Under
+back-to-back one-beat fragments, each lookup whose decision writes the RAM
+therefore costs one cycle, unless it rewrites a word already in the buffer.
+An ager read that has waited 63 cycles holds a lookup back by one cycle. The
+ingress sees each of these costs as ``in_ready`` low.
+
+Allocation
+----------
+
+On a miss the partition allocates a free way of the set. It takes a way whose
+bank has at least ``ROOM_LOW`` free pages if there is one, and searches from
+the way after the one it allocated last, to spread new datagrams over the
+banks. The policy is the destination's entry as read in C1, and it is kept
+with the context, so a change of the table applies to datagrams allocated
+after it.
+
+A fragment whose end is beyond 2,048 bytes is oversize. It makes a new
+context slow from allocation and an existing normal context slow, and raises
+``ALERT_OVERSIZE`` on the fragment that made the context slow. A destination
+marked slow path only makes every context slow from allocation, without an
+alert.
+
+When the set has no free way and no way matches, the set is full. The
+fragment passes at once, in lookup order, through the bank of the oldest way
+in allocation order among the normal and slow ways (``RESULT_PASS``,
+``ALERT_SET_FULL``). That way turns releasing, and its release
+(``RESULT_RELEASE``, ``ALERT_SET_FULL``) enters a queue of 4. A queued release
+takes the next issue slot ahead of any lookup and leaves at least 3 cycles
+after the pass, behind the results of at most two lookups issued before it.
+Each eviction therefore costs one issue cycle. Beats that hit the way in the
+meantime are slow, so they can reach the bank before the release: the first
+of them flushes the context, and the release then finds a slow row. A queued
+release is dropped when its bank reports the context first. When every way is
+already releasing, or 4 releases are queued, the fragment passes through the
+bank of the oldest way and no way is released.
+
+Ager
+----
+
+A tick counter counts 2\ :sup:`TICK_SHIFT` core cycles a tick. A way's time
+stamp is the tick in which its latest fragment was looked up, refreshed at
+most once a tick, so a context that sees a fragment in every tick never
+expires. The ager makes one pass over the 64 sets from each tick, and a tick
+that comes during a pass starts the next pass when the current one ends. A
+set without a normal or slow way takes 2 cycles. Any other set is read, at
+the latest after 63 cycles of waiting, and takes at most about 66 cycles, so
+a pass takes at most about 4,300 cycles under a flood of lookups. A way whose
+age (tick count minus stamp, modulo 2\ :sup:`16`) exceeds ``TIMEOUT`` is
+released with ``ALERT_TIMEOUT``, one way of a set in each pass, the oldest
+first. ``TIMEOUT`` = 0xFFFF never releases.
+
+A context is therefore released between ``TIMEOUT`` and ``TIMEOUT`` + 1 ticks
+after its latest fragment, plus at most 5 × max(2\ :sup:`TICK_SHIFT`, 4,300)
+cycles: up to two passes until its set is read, and one more pass for each
+other way of the set that expires with it.
+
+Context life cycle and release
+==============================
+
+A way moves through these states in the context partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - Entered when
+     - Left when
+   * - Free
+     - Reset, or the bank reports the context released (``event_valid``).
+     - A lookup allocates it (``result_new``).
+   * - Normal or slow
+     - Allocation. The generation bit of the way is inverted. A normal way
+       turns slow on an oversize fragment.
+     - The ager decides a timeout release, a full set chooses the way, or the
+       bank reports the context released after completion.
+   * - Releasing
+     - A timeout release is decided or a full set chooses the way.
+     - The bank reports the context released.
+
+A way is freed only by its bank's report, and the bank reports each
+generation of a context exactly once. A lookup that hits a way in the
+releasing state gets the context with ``result_slow`` = 1, so its beats follow
+the release in the bank's stream and pass through slow.
+
+The release protocol rests on two rules. First, results and commands keep
+their order from the lookup to the bank, so every beat of a fragment that hit
+a context reaches the bank before a release that the context partition decided
+after that lookup. Second, every command carries the way's generation bit, and
+the bank keeps the generation with each row. A command whose generation
+differs from its row's, other than one with ``cmd_new``, is stale: the bank
+drops it, counts it and raises ``ALERT_STALE``. In normal operation no command
+is stale, and the testbench expects none.
+
+The bank takes a ``RELEASE`` as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row state at the release
+     - Action
+   * - Incomplete, normal
+     - Flush the stored granules as slow fragments, free the pages, raise the
+       command's alert (timeout or set full), then report the release. Later
+       beats of this generation pass through slow.
+   * - Slow
+     - Free any pages, raise the command's alert, report the release.
+   * - Complete, readout under way or finished
+     - Absorb the release. The readout's own report stands for it. No alert.
+
+Completion needs no release command: the bank reports the context released
+when the readout has sent the last beat.
+
+A timed-out incomplete context is flushed to the host exactly like a set-full
+eviction. A datagram that was split between the slow path and a context (its
+first fragment passed while its set was full, its later fragments got a
+context) therefore reaches the host whole: the part in the context never
+completes, times out and is flushed slow. The host must hold a partial slow
+datagram for the time derived in the integration notes.
+
+Slow path
+=========
+
+A context is normal or slow. It is slow when the lookup says so
+(``result_slow``), when the bank runs out of free pages for it
+(``ALERT_NO_ROOM``, raised by the bank once a context), and after a release.
+When a context turns slow, the bank flushes the granules that it stored as
+slow fragments, one a covered run, frees the pages and passes every later
+beat of the context through slow. A ``RESULT_PASS`` beat goes straight to the
+bank's output queue, tagged slow, without touching any context.
+
+A flushed run leaves as one beat for each page that it touches, holding the
+run's bytes in that page, with ``out_offset`` the byte offset of its first
+byte and ``out_bytes`` its length. A run that holds the datagram's last
+granule ends at the total length, not at the granule's end. A passed fragment leaves with the beat
+boundaries at which it arrived, at ``out_offset`` = fragment offset × 8 +
+64\ *k* for beat *k*. On every slow fragment ``out_more`` is 1 unless the
+fragment ends at the datagram's known total length. The first and last beats of
+each slow fragment carry ``out_sop`` and ``out_eop``. ``out_evasion`` is set
+on the last beat of a slow fragment whose context saw a byte difference.
+
+Nothing that entered the unit is dropped without an alert, except the stored
+copy that a policy gives up, a beat of a complete datagram (compared, then
+dropped) and the stored data lost in a core reset.
+
+Overlap policies
+================
+
+The bank resolves an overlap on covered runs. A run is a maximal sequence of
+covered granules as coverage stood before the arriving fragment's first beat.
+For every covered granule that the fragment overlaps, the run around it is
+[*a*, *b*] in granules, and the fragment is [*s*, *e*]. The arriving copy
+(new) is kept where the policy says so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Policy
+     - The new copy is kept where
+   * - first
+     - never
+   * - last
+     - always
+   * - BSD
+     - *s* < *a*
+   * - BSD-right
+     - *s* ≤ *a*
+   * - Linux
+     - *s* < *a*, or *s* = *a* and *e* > *b*
+   * - Windows
+     - *s* < *a* and *e* ≥ *b*
+   * - Solaris
+     - *s* < *a* and *e* > *b*
+
+Starts and ends are compared in granules. Every start lies on a granule
+boundary and only a last fragment can end inside a granule, so granules and
+bytes differ only where a last fragment ends inside the granule in which a
+run ends. The unit then takes the two ends as equal, as a host does when both
+end at the datagram's end.
+
+The comparison of stored and arriving bytes is independent of the policy.
+Any difference in an overlapped granule sets the context's evasion flag and
+raises ``ALERT_EVASION``, whatever the policy keeps. A beat for a complete
+context is compared and dropped, and a difference still raises the alert.
+
+Worked cases
+------------
+
+The table gives the kept copy (N new, O old) for one stored run and one
+arriving fragment, in granules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 10 10 10 10 10 10 10
+
+   * - Case
+     - Run
+     - Fragment
+     - first
+     - last
+     - BSD
+     - BSD-right
+     - Linux
+     - Windows
+     - Solaris
+   * - 1
+     - 0–15
+     - 4–7
+     - O
+     - N
+     - O
+     - O
+     - O
+     - O
+     - O
+   * - 2
+     - 4–11
+     - 4–7
+     - O
+     - N
+     - O
+     - N
+     - O
+     - O
+     - O
+   * - 3
+     - 4–7
+     - 4–11
+     - O
+     - N
+     - O
+     - N
+     - N
+     - O
+     - O
+   * - 4
+     - 4–11
+     - 4–11
+     - O
+     - N
+     - O
+     - N
+     - O
+     - O
+     - O
+   * - 5
+     - 4–11
+     - 0–7
+     - O
+     - N
+     - N
+     - N
+     - N
+     - O
+     - O
+   * - 6
+     - 4–11
+     - 0–11
+     - O
+     - N
+     - N
+     - N
+     - N
+     - N
+     - O
+   * - 7
+     - 4–7
+     - 0–11
+     - O
+     - N
+     - N
+     - N
+     - N
+     - N
+     - N
+   * - 8
+     - 0–7
+     - 4–11
+     - O
+     - N
+     - O
+     - O
+     - O
+     - O
+     - O
+   * - 9
+     - 0–11
+     - 4–11
+     - O
+     - N
+     - O
+     - O
+     - O
+     - O
+     - O
+
+A fragment can overlap several runs and get a different answer in each. With
+runs 0–3 and 8–11 and the fragment 2–9 (one beat), BSD, BSD-right and Linux
+keep the old copy of granules 2 and 3 and the new copy of granules 8 and 9,
+while Windows and Solaris keep the old copy of both. ``verdict_keep_new`` is 1
+when the new copy is kept in at least one overlapped slot of the beat, so this
+beat reports 1 under BSD, BSD-right, Linux and last, and 0 under first,
+Windows and Solaris.
+
+Differences from a host that keeps fragment extents
+---------------------------------------------------
+
+A host that stores each fragment's extent compares the arriving fragment with
+every stored fragment separately. The unit knows only coverage, so where
+adjacent stored fragments form one run it decides on the whole run. The
+answers differ in these cases, all with the stored fragments in the second
+column. First and last never differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 28 28
+
+   * - Policy
+     - Stored fragments
+     - Fragment
+     - Host keeps new on
+     - Unit keeps new on
+   * - BSD
+     - 0–3, 4–15 (bytes 0–31, 32–127)
+     - 2–15 (bytes 16–127)
+     - 4–15 (bytes 32–127)
+     - nothing (one run 0–15, *s* > *a*)
+   * - BSD-right
+     - 0–3, 4–15
+     - 4–15
+     - 4–15
+     - nothing
+   * - Linux
+     - 0–7, 8–11
+     - 8–15
+     - 8–11
+     - nothing
+   * - Windows
+     - 4–7, 8–11
+     - 0–7
+     - 4–7
+     - nothing (run 4–11, *e* < *b*)
+   * - Solaris
+     - 4–7, 8–15
+     - 0–11
+     - 4–7
+     - nothing (run 4–15, *e* < *b*)
+
+The first row is the case in which one stored fragment of bytes 0 to 127 and
+two stored fragments of bytes 0 to 31 and 32 to 127 leave the same coverage:
+the unit keeps the old bytes 16 to 127 in both, where a BSD host keeps the
+new bytes 32 to 127 in the second. In every listed case the unit still
+compares the bytes and raises evasion on any difference, so the inspection
+engine is told whenever the two answers could lead to different data.
+
+Bank
+====
+
+A bank holds 64 contexts, one a set. For each it keeps a coverage row of 256
+bits in ``u_coverage_ram`` and a page table of 32 page numbers of 8 bits in
+``u_page_table_ram``, and in flops its generation and whether it is live,
+slow, complete or has seen a byte difference. ``BANK_CACHED_ROWS`` rows (2)
+of coverage, page table and pending-granule tag are cached in flops, with an
+age for the choice of a victim. The data of each row's pending granule is
+kept at the pool stage. A new context starts from an empty row without a
+fetch. New pages come from a 256-bit free-page bitmap, lowest free page
+first, one or two a beat.
+
+Pipeline
+--------
+
+Cycle B0 is the cycle in which the command sits in the bank's pin register.
+At the end of B0 the command enters the bank's queue of ``CMD_CREDITS`` (6)
+entries, where it stays until the pool stage is done with it. Two pointers
+walk the queue: the coverage stage takes the entry at one, and the pool stage
+the entry at the other, behind it. A command credit is returned one cycle
+after the pool stage frees an entry, so the queue never overflows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Normal beat of a cached context
+   * - B0
+     - Pin register. Write the queue entry.
+   * - B1
+     - Coverage stage. Read the row from the flops, check the generation,
+       test and set the beat's coverage bits, decide the kept copy of every
+       overlapped slot from the runs, take new pages and write the row back
+       into its flops. Load the verdict register.
+   * - B2
+     - Verdict at the pins (``verdict_valid``, ``verdict_overlap``,
+       ``verdict_keep_new``). The pool stage takes the entry and requests
+       the quarter writes, and puts the halves into the pending granule or
+       the write buffer.
+   * - B3
+     - Pool macro inputs registered, ``cmd_credit`` at the pin. The quarters
+       are written at the end of the cycle.
+
+The coverage stage takes one command a cycle for a cached row and never waits
+for the pool, so back-to-back beats of one context never stall and every
+verdict leaves as its beat passes the coverage stage. Only the pool access and
+the byte comparison queue.
+
+A command whose row is not cached fetches it. In the first cycle the coverage
+and page-table RAMs are read at the command's set. In the second the victim
+row is written back and the fetched row is loaded, and the command is taken
+in the third, so the fetch holds the coverage stage for 2 cycles. The
+coverage stage also looks at the two commands behind the current one and,
+when one of them needs a row that is not cached and a row can be given up,
+issues its read while the current command is processed, which hides one or
+both cycles. The victim is an empty row if there is one, and otherwise the
+least recently used row that no queued command will use. The row of a
+complete datagram is written back in the next free RAM cycle and leaves the
+cache, and its readout reads it back from the RAMs. The row RAMs serve, in
+this order: the write-back of a fetch's victim, the coverage stage, the
+write-back of a complete row, the readout's read, and an early fetch.
+
+Verdict
+-------
+
+The verdict is computed at the coverage stage from the row as it stood before
+the beat. The run relations of each slot use the coverage just outside the
+fragment, whether the run at the fragment's start still continues into this
+beat (kept for each context from beat to beat), and whether the coverage from
+the next beat to the fragment's end is complete. A slow or stale beat reports
+no overlap. A beat for a complete datagram reports an overlap on every slot
+below the total length and keeps no new copy.
+
+The verdict of a beat that has nothing stalled ahead of it leaves in B2, 2
+cycles after B0. Every stall of the coverage stage for a command queued ahead
+of the beat adds to that: a fetch that the early read could not hide (1 or 2
+cycles), a page that the free list has not prepared yet (1 cycle), a new
+context while every row is held, and a command whose alerts find no room in
+the bank's alert queue. The queue holds at most 6 commands. The limit of 6
+cycles for a beat of a cached context (one whose row is cached when it
+reaches the coverage stage) holds while at most two fetches are queued ahead
+of it. Runs of one-beat fragments that alternate at full rate among three or
+more contexts of one bank exceed it: a run of the bank alone, outside the
+project's testbench, gave 8 cycles. This misses the requirement and stays
+listed. The bank
+reports the worst latency that it has seen in ``stat_verdict_latency_max``,
+and an assertion checks the limit for every beat that did not wait for its
+own fetch.
+
+Pool stage
+----------
+
+Quarter *q* of page *p* is address *p* of ``u_pool_ram``\ *q*. A pool request
+made in cycle *t* is registered at the end of *t* and performed at the end of
+*t* + 1, and read data is valid in *t* + 2. A beat whose first slot *r* is the
+beat granule mod 8 has slots *j* ≥ *r* on page *P* and slots *j* < *r* on page
+*P* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Part of a beat
+     - Handling
+   * - A quarter with both granules in the beat, on one page
+     - Written at once.
+   * - A first granule at an odd slot (the high half of its quarter)
+     - Joined with the row's pending granule when that is its partner,
+       otherwise put into the write buffer.
+   * - A last granule at an even slot (the low half of its quarter)
+     - Becomes the row's pending granule. The last beat of a datagram puts
+       it into the write buffer.
+   * - The old pending granule, when not joined
+     - Put into the write buffer.
+
+An overlapping beat (some slot covered) takes these steps: it puts the row's
+pending granule into the write buffer (1 cycle), waits until the buffer holds
+no half of pages *P* and *P* + 1, reads every quarter that it touches, and two
+cycles later compares the bytes and writes the kept copy (the arriving bytes
+where the policy keeps them, the stored ones elsewhere). When *r* is odd and
+the split quarter is touched on both pages, the second page's quarter is
+read one cycle later and written two cycles after that. An overlapping beat
+therefore holds the pool stage for 3 cycles, or 6 with a split quarter, and
+its credit with it. Any byte difference sets the context's evasion flag at
+once and queues an ``ALERT_EVASION`` record.
+
+Pending granule and write buffer
+--------------------------------
+
+The pool macros have no write mask, so every write covers a whole quarter of
+two granules. A fragment that starts on an odd granule splits one quarter of
+every beat between two pages, and its halves go through the pending granule
+and the write buffer as above.
+
+The write buffer holds 19 low halves and 19 high halves, each with its page
+and quarter. A half whose partner arrives while it waits is joined to it, and
+the quarter is written once, without a read. A half whose partner is already
+in the pool is read, merged and written, one such read-merge-write at a time.
+A half whose partner is not covered waits for it until fewer than two places
+are left on its side, and is then written alone. The buffer uses the macro
+cycles that the pool stage leaves free. The pool stage holds a beat, and its
+credit, when the beat puts a half into a side that is full.
+
+A comparison, readout or flush that reads a page waits until the buffer holds
+no half of that page, and the buffer writes those halves first. Each macro
+serves, in this order: the pool stage, the buffer writes that a reader waits
+for or that relieve a full side, the page read of a readout or flush, and the
+other buffer writes.
+
+The size comes from the worst case for one context: fragments of 64 bytes at
+granule offsets 1, 17, 33 up to 241, then at 9, 25 up to 233, and a last
+fragment of 56 bytes at 249. Each fragment of the first pass leaves two
+halves of quarter 0 (granules 16\ *i* + 1 and 16\ *i* + 8) and writes its
+other quarters whole, so 31 halves wait at the end of the first pass. The
+second pass brings their partners, and the halves join and are written once
+each on macro 0, which the beats of both passes leave free. The buffer holds
+at most 35 halves in this case, and no beat waits. The bound is: no beat
+without overlap waits for the pool while each side of the buffer has room for
+its halves, 19 a side. Past that, the pool stage holds the beat until a half
+of that side has been written.
+
+Jobs: readout, flush and report
+-------------------------------
+
+One job runs at a time, started by the pool stage in command order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Job
+     - Started by
+     - Steps
+   * - Readout
+     - the beat that completes the datagram
+     - Read the row from the RAMs. For each page in order, wait until the
+       buffer holds none of its halves, read all four quarters in a cycle
+       that the pool stage leaves free, and send the beat two cycles later.
+       Free every page, then raise ``event_valid``.
+   * - Flush
+     - a slow beat of a context that was not slow, ``ALERT_NO_ROOM``, or a
+       ``RELEASE`` of an incomplete context
+     - Put the pending granule into the buffer. Send each covered run as a
+       slow fragment, one beat for each page that the run touches. Free each
+       page after its beats. Raise ``event_valid`` only for a ``RELEASE``.
+   * - Report
+     - a ``RELEASE`` of a slow context
+     - Raise ``event_valid``.
+
+A completing beat that finds a job running waits in the pool stage until the
+job ends. Readout and flush beats need a ``dgram`` credit each. The beats of
+one job leave contiguously, and a slow pass-through beat waits until the
+job's last beat has left.
+
+Completion and readout
+----------------------
+
+A datagram is complete when its total length is known and every granule from
+0 to its last is covered. Completion is judged at the coverage stage: beats of
+the datagram queued before the completing beat are still written, and every
+later beat is compared only, raises an evasion alert on a difference, and is
+dropped. The readout sends page *j* as beat *j*, with ``out_offset`` 64\ *j*
+and ``out_bytes`` 64 except in the last beat. The first beat carries
+``out_sop``, the last ``out_eop`` and, when the context saw a byte difference,
+``out_evasion``.
+
+The bank keeps a row's generation bit after the row is cleared. A beat that
+arrives at a cleared row with the row's generation (a duplicate looked up
+before the release report reached the context partition) can no longer be
+compared. It passes to the output tagged slow, as any slow fragment, so the
+host sees it. A ``RELEASE`` that reaches a bank after the bank has reported the
+context is absorbed without a second report.
+
+A command that sends beats to the output queue (a pass, a slow beat or a slow
+flush) waits until a readout under way has queued its last beat, so the beats
+of a datagram stay together on their channel. Commands that only compare or
+store go on.
+
+Egress merge
+============
+
+Each bank has its own channel FIFO in the top, of ``DGRAM_CREDITS`` (6)
+entries, and ``out_channel`` gives the bank. The beats of one datagram or slow
+fragment leave contiguously on their channel, in order. The merge is a chain
+of registered stages along the strip, one under each bank. Each cycle its
+grant picks the first channel after the one granted last, in the order 0, 1,
+2, 3, that has a beat not yet granted, and sends a slot reserved for that
+channel into the chain. The slot moves east one stage a cycle and takes the
+channel's beat at that channel's stage, so each channel with data gets an
+equal share and the beats of a channel keep their order. With all four
+channels ready, each gets one beat in four. ``out_ready`` low holds the
+egress register and a skid register behind it, and the chain waits.
+
+Alerts
+======
+
+Alerts are 64-bit records. The banks raise evasion, no-room and stale alerts,
+and the alert that a result carries (oversize, timeout, set full), with the
+fields of the command. A beat or pass command raises its alert on the first
+beat of its fragment, and a release unless the bank absorbs it, so a set-full
+eviction gives two records, one from the pass and one from the release. The
+ingress raises cut alerts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - Type: 1 evasion, 2 timeout, 3 set full, 4 no room, 5 oversize,
+       6 stale, 7 cut.
+   * - [59:52]
+     - Context ``{bank, set}``, 0 for a cut.
+   * - [51]
+     - Generation, 0 for a cut.
+   * - [50:48]
+     - Policy, 0 for a cut.
+   * - [47:32]
+     - Byte offset of the fragment, or of the beat's first byte for evasion.
+   * - [31:0]
+     - ``key[31:0]``.
+
+An alert type is sent only when its bit in ``ALERT_MASK`` is set, and a
+masked alert is neither queued nor counted as sent or dropped. Each bank
+queues up to 4 of its own records and sends at most one a cycle. The top
+holds one record for each source (the ingress and each bank) and moves one
+record a cycle into the output register, taking the sources by round robin.
+A record that arrives while the record of its source is still waiting is
+dropped and counted, so every datagram also carries its evasion flag on its
+last beat. Records of one source leave in the order raised, and the order
+between sources is free. The coverage stage of a bank waits when its alert
+queue has no room for the alerts of the command.
+
+Configuration and counters
+==========================
+
+The ring node keeps the configuration in the ring clock domain. Every change
+reaches the core through a request and acknowledge handshake into core copies,
+and a new value applies to lookups that start after the acknowledge. The core
+counters are 32 bits and wrap. Their shadows in the ring domain are refreshed
+in turn by the same kind of handshake, so a read returns a recent value. The policy table is written and read through the handshake
+too. A ring access to the policy table shares the policy RAMs with the
+lookups' reads, with the bound that the interface document gives.
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous, active low and
+synchronized in the top. No flop of the kit has an asynchronous clear, so a
+reset takes effect on the second rising edge of its running clock and ends two
+edges after release. Clock gates are forced open while their domain is in
+reset.
+
+Core reset alone
+----------------
+
+A core reset drops every context, empties every pool, clears the core
+counters and the verdict-latency maximum, and empties every queue. Stored
+fragments are lost without alerts. The ring node keeps its configuration and
+goes on passing frames. Counter reads return the shadows as they stood until
+the first refresh after the reset. A policy command waits until the core is
+out of reset and then completes. The policy table keeps its contents.
+
+The top registers its synchronized core reset once more for its own logic
+and, in parallel, for each partition's ``rst_n`` port, and each partition
+registers it again. Cycle 0 is the first cycle in which the synchronized core
+reset is inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - First cycle
+   * - Top logic out of reset, ``rst_n`` inactive at the partition ports
+     - 1
+   * - Partition logic out of reset
+     - 2
+   * - ``lookup_credit`` and ``cmd_credit`` pulses at the partition outputs
+     - 3
+   * - ``result_credit``, ``dgram_credit`` and ``event_credit`` pulses at the
+       top's outputs
+     - 3
+   * - ``cfg_valid`` at the context partition
+     - the cycle after the first configuration copy is taken
+   * - ``in_ready`` high
+     - the cycle after that ``cfg_valid``, never earlier
+   * - ``out_valid``, ``alert_valid``
+     - low from cycle 1 until the first beat or record
+
+``in_ready`` falls in the first cycle in which the synchronized core reset is
+active, one cycle before the ingress is cleared, so no beat is taken into
+logic that is being reset. The initial credits leave one a cycle.
+
+After a core reset the ingress discards beats until one with ``in_sop``.
+
+Ring reset alone
+----------------
+
+A ring reset returns every ring register to its default and ends any frame in
+progress, which is lost. The defaults reach the core as one handshake event
+after the reset ends, and the core keeps running. The ring node passes no word
+while in reset: ``ring_out_valid`` is low and words on ``ring_in_*`` are
+ignored. Ring cycle 0 is the first ring cycle in which the synchronized ring
+reset is inactive. The node takes ring words from cycle 0, and
+``ring_out_valid`` may be high from cycle 3. The counter shadows read 0 until
+the next refresh.
+
+Protocol models
+===============
+
+The context life cycle was model-checked in Murphi before its RTL was
+written. The model holds the messages between the lookup, the ager and the
+banks: allocation, beats with their generation, release requests and reports,
+completion with readout, and slow flushes. It checks that a key has at most
+one context, that a way is freed once for each generation, that every fragment
+ends stored, complete, slow or resolved by policy, that the beats of a
+datagram stay together on their channel, and that the system never deadlocks.
+It runs at two ways, two keys and five fragments of one beat (key 0 sends units
+0 and 1 and a copy of unit 0, key 1 sends units 0 and 1), with queues of two
+entries, and once more with one way. It leaves out the timing of the lookup
+pipeline (a lookup is atomic, which the set forwarding above provides), the
+ager's timing (any allocated way may be released at any time), byte contents
+and the policies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 18 18 18
+
+   * - Run (``make model``)
+     - Model
+     - Ways
+     - States
+     - Rules fired
+     - Time
+   * - context_life_cycle
+     - life cycle
+     - 2
+     - 2,894,706
+     - 11,674,754
+     - 75 s
+   * - context_life_cycle_one_way
+     - life cycle
+     - 1
+     - 93,679
+     - 268,198
+     - 1 s
+   * - bank_pipeline
+     - bank pipeline, verdict bound 6
+     -
+     - 14,986
+     - 17,855
+     - 0 s, fails (see below)
+   * - bank_pipeline_data
+     - bank pipeline, verdict bound 7
+     -
+     - 113,433
+     - 207,637
+     - 7 s
+
+The first runs found three counterexamples. Each is fixed by a rule above and
+is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counterexample
+     - Rule
+   * - A duplicate of a fragment is looked up while its datagram's context is
+       still allocated and reaches the bank after the readout has cleared the
+       row.
+     - The bank keeps the generation of a cleared row and passes such a beat
+       slow (Completion and readout).
+   * - The ager releases a context while its completion report is on its way
+       to the context partition.
+     - The bank absorbs the release without a second report and without an
+       alert (Context life cycle and release).
+   * - A pass beat for a full set is queued between the first and last beat
+       of a readout held by ``out_ready`` low.
+     - Output commands wait for a readout under way (Completion and readout).
+
+The model also showed that with one ordered result stream no command of an
+old generation reaches a bank, and that a set-full victim whose last fragment
+comes later leaves slow in two parts, which the host joins.
+
+The bank pipeline was modeled cycle by cycle with its row cache, pending
+granule, write buffer, eviction and overlapping beats, at a reduced size: 4
+granules a page, 2 pool macros, 8 granules a datagram, 3 contexts, 2 cached
+rows, 3 command credits, 4 write-buffer entries and fixed pages. It merges B1
+and B2 into one step and counts latency as B0 to B3. It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Rule
+   * - An overlapping beat at an odd granule touches two stored quarters of
+       one macro, one in each page, which one read cannot fetch.
+     - The bank reads, compares and writes the second page's quarter in a
+       second pass (Pool stage).
+   * - A whole-quarter write meets a buffered half of the same quarter, and
+       the half later drains over the newer copy.
+     - Any write of a quarter that has a buffer entry goes into that entry.
+   * - With 3 entries a pool access waits for the buffer when an evicted row
+       forces a half out.
+     - A waiting half is written alone when its side of the buffer is nearly
+       full (Pending granule and write buffer).
+   * - Two refetches directly ahead of a beat of a cached context give a
+       verdict at 7 cycles.
+     - Open: see Verdict latency.
+   * - The least recently used row is the row of a datagram under readout.
+     - The row of a complete datagram is written back and the readout reads
+       it from the RAMs, so no readout depends on the row cache.
+   * - The beat that completes a datagram reaches the coverage stage while
+       earlier beats of the datagram are still in the pool queue.
+     - Completion is judged at the coverage stage. Beats queued before it
+       are still written, and only later beats are compared only.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 18 12 32
+
+   * - Level
+     - Instances
+     - Macro
+     - Words × bits
+     - Contents
+   * - fru_context
+     - ``u_context_ram0``, ``u_context_ram1``
+     - fakeram7_64x256
+     - 64 × 256
+     - Set *s*, ways 0–1 and 2–3, 128 bits a way
+   * - fru_context
+     - ``u_policy_ram0``, ``u_policy_ram1``
+     - fakeram_256x64
+     - 256 × 64
+     - Destinations 0–255 and 256–511
+   * - fru_bank
+     - ``u_coverage_ram``
+     - fakeram7_64x256
+     - 64 × 256
+     - Coverage row of set *s*
+   * - fru_bank
+     - ``u_page_table_ram``
+     - fakeram7_64x256
+     - 64 × 256
+     - 32 page numbers of set *s*
+   * - fru_bank
+     - ``u_pool_ram0`` to ``u_pool_ram3``
+     - fakeram_256x128
+     - 256 × 128
+     - Page *p*, quarter *q*
+
+That is 4 macros in the context partition and 6 in each bank, 28 in all.
+Every macro sits behind a wrapper that holds its chip enable low while
+``scan_en`` is high, so scan shift never writes a memory. The macros are
+single-ported, have no write mask and give read data 218 ps after the clock
+edge, which is registered before any further logic. They have a typical
+timing view only, and figures that rest on them are estimates.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - ``clk``
+     - 0.853 ns
+     - 10 ns
+     - every level
+   * - ``ring_clk``
+     - 5.0 ns
+     - 10 ns
+     - the top's ring node and synchronizers
+
+The two clocks are asynchronous in both modes. Every signal between them
+crosses through the handshakes above, with two-flop synchronizers from the
+common library.
+
+Insertion delay from the port budgets
+-------------------------------------
+
+The neighbors share the clock root and exchange beats with the unit without
+synchronizers, so every port budget is also a limit on the insertion delay of
+the port registers. The figures below are at the slow corner with 25 ps setup
+uncertainty, for a neighbor whose register is clocked at the root, which is
+the case that the insertion cap guards against. The path from a port
+register's clock pin to the output pin (clock to output of a scan flop, about
+65 ps, and a buffer into the 10 fF pin load) is budgeted at 100 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Port group
+     - Latest clock at the port register
+     - Bound
+   * - Alerts (425 ps)
+     - 853 − 425 − 25 − 100
+     - 303 ps
+   * - Egress (385 ps)
+     - 853 − 385 − 25 − 100
+     - 343 ps
+   * - ``in_ready`` (340 ps)
+     - 853 − 340 − 25 − 100
+     - 388 ps
+
+The 450 ps of the first plan fails here: 450 + 385 + 25 = 860 ps exceeds the
+period before any clock-to-output time. The top's port registers are
+therefore clocked at 300 ps (± 10 ps) at the slow corner, set by the alert
+outputs. Every other sink of ``clk``, at every level, gets its clock within a
+100 ps window that starts there, 300 to 400 ps. The bank trees, with six
+macros and about 13,000 flops each at the first synthesis, are the deepest and
+set the late end. The
+register on each side of every partition boundary gets its clock within 10 ps
+of the register that it faces. The requirement's limit of 600 ps is then met
+with 200 ps to spare.
+
+Ingress setup has ample slack: 340 ps of input delay, about 40 ps to the
+register and 25 ps of setup time leave more than 700 ps against a clock at
+300 ps.
+
+Sign-off times the ports against the mean clock arrival of the layout, which
+assumes that the chip clocks the neighbors' registers there. The port
+registers at the start of the window precede that mean by about 50 ps at the
+slow corner, which only adds slack to the outputs.
+
+Hold at the fast corner
+-----------------------
+
+At the fast corner the tree's delay is about 0.6 of the slow corner's: the
+port registers are clocked at about 180 ps and the mean arrival is about
+210 ps. An input may change 0 ps after its reference clock (the minimum input
+delay). The capture clock gets 5% late derate (189 ps), the register needs
+5 ps of hold time and the hold uncertainty is 8 ps, so data must arrive after
+202 ps.
+
+* Against the mean arrival (sign-off), the reference clock with 5% early
+  derate arrives at about 200 ps, so an ingress input needs only a few
+  picoseconds of its own. The input buffer covers that, and no hold buffer is
+  planned on the ingress. This holds as long as the ingress registers stay at
+  least 30 ps (fast corner) ahead of the mean arrival, which the window above
+  gives.
+* Against a neighbor clocked at the root, each input needs about 215 ps,
+  about five hold buffers (44 ps each at the fast corner) on each of the 642
+  inputs captured on ``clk`` (``in_*`` and the two ready inputs): about 3,200
+  cells and 330 µm², 5.7% of the top's cell area at its first synthesis. The
+  integration notes ask the chip to clock the parser instead no earlier than
+  the unit's port registers.
+
+The ring inputs need about 60 ps on 17 inputs against the ring tree.
+
+Across the partition boundaries both registers are clocked within 10 ps, and
+the unshared parts of the two clock paths (about 150 ps each at the fast
+corner) add about 15 ps of derate. One flop's clock to output and a channel's
+wire cover that on most bits. The flat fast-corner timing of every level
+together decides where hold buffers go. Hold buffers must stay under 10% of
+the cell area.
+
+Tree plan
+---------
+
+``clk`` enters at the middle of the south edge. A trunk runs along the strip
+and feeds the top's own sinks and the clock pins of the five partitions on
+their south edges. Each partition's tree is built first. The top then delays
+its own sinks and the branch to the context partition so that all sinks fall
+in the window, judged on flat timing with every level's netlist and
+parasitics. ``ring_clk`` enters beside ``clk`` and feeds only the ring node
+beside it, with no balancing to ``clk``.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
+clock ports at 100 MHz with ``scan_en`` high. Every flop is a mux-D scan flop
+and every clock gate an ICG whose test enable is ``scan_en``. ``scan_en``
+gets a buffer tree. Each clock domain has chains of its own, so no chain
+changes clock, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chains
+   * - [3:0]
+     - ``u_context``
+   * - [7:4], [11:8], [15:12], [19:16]
+     - ``u_bank0`` to ``u_bank3``
+   * - [22:20]
+     - top, core domain
+   * - [23]
+     - top, ring domain
+
+The RTL ties ``scan_out`` low. The flow stitches the chains after placement.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle sized for 52% utilization, all cells and macros of
+every level over the core. The plan's estimate of about 19,000 µm² of cells
+gave a die of 474 × 237 µm. The first synthesis of each level replaced it, as
+the plan foresaw, with about twice that cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Area (µm²)
+     - Source
+   * - 10 × fakeram7_64x256 (33.25 × 46.8 µm)
+     - 15,561.0
+     - macro LEF
+   * - 16 × fakeram_256x128 (16.72 × 84 µm)
+     - 22,471.7
+     - macro LEF
+   * - 2 × fakeram_256x64 (16.72 × 42 µm)
+     - 1,404.5
+     - macro LEF
+   * - Macros, 28
+     - 39,437.2
+     -
+   * - Cells of ``fru_bank``, 4 × 7,782
+     - 31,127.6
+     - first synthesis (flow run 6)
+   * - Cells of ``fru_context``
+     - 2,506.8
+     - first synthesis (flow run 3)
+   * - Cells of the top
+     - 5,831
+     - first synthesis (flow run 7)
+   * - Cells and macros
+     - 78,903
+     -
+   * - Core at 52%
+     - 151,736
+     -
+
+A 2:1 core of that area is 550.9 × 275.4 µm. Snapped to the site and row
+grid, the die is 550.8 × 275.4 µm (10,200 sites of 0.054 µm, 1,020 rows of
+0.27 µm), and the top's core fills it. The bank's RTL was still being written
+at its first synthesis, so the die is sized again by the same rule when the
+levels are complete.
+
+Top strip
+---------
+
+The top strip runs along the whole south edge, 45 µm tall. It holds the
+ingress, the aligner, the delay line and the steer at its west end, the merge
+chain along its length and the egress register at its east end. The alert
+queue stands at the north end of the channel between ``u_bank1`` and
+``u_bank2``, beside its pins. The bank bus
+(about 700 nets) and one beat of the merge chain (about 640 nets) run along
+it side by side, and each bank adds its alert and event nets, so the plan
+counted about 1,430 nets across the strip between two banks. The strip's
+horizontal layers give 1,250 (M2), 937 (M4) and 703 (M6) tracks, 2,168 after
+the router's 25% derating, so that cut would be 66% full. A merge that
+gathers the four channels at one point brings up to two more beat buses
+(about 1,270 nets) to the cut next to it, which the strip cannot carry, so
+the merge is a chain.
+
+The placed top does not bear the plan out. With the merge as a chain and the
+top's cells kept out of the channels (flow run 14), 2,700 to 3,400 nets cross
+each cut between 250 and 450 µm: at 350 µm, 599 of the command bus, 662 of
+the merge chain and 1,149 from the pins of ``u_bank2`` to the top registers
+that face them, which spread beyond the bank's width. That is more than the
+2,790 tracks of the strip before the grid, and the strip overflows. A 60 µm
+strip routes (flow run 15), but within the 2:1 die at 52% it leaves the
+partitions 214.38 µm tall, which puts a bank above 80% before repair. The
+height of the strip is therefore open.
+
+Partitions
+----------
+
+The partitions stand in one row on the strip, west to east: ``u_context``,
+``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``, with 10 µm channels
+between them. Each partition keeps its core two rows (0.54 µm) inside its
+outline, so that no rail or via of its grid reaches past it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Partition
+     - Outline (µm)
+     - Macros (µm²)
+     - Cells (µm², first synthesis)
+     - Utilization
+   * - ``u_context``
+     - 85.212 × 229.5
+     - 4,516.7
+     - 2,506.8
+     - 36%
+   * - ``u_bank0`` to ``u_bank3``
+     - 105.84 × 229.5
+     - 8,730.1
+     - 7,782
+     - 68%
+
+The row is 85.212 + 4 × 105.84 + 4 × 10 = 548.6 µm wide, 2.2 µm narrower
+than the die, and is centered. It stands on the strip at 44.82 µm (45 µm
+snapped to the rows), so its north edge is 274.3 µm high, 1.1 µm below the
+die's.
+
+Every macro has its pins on one edge on M4, so its pins face east or west, and
+the logic that serves a macro sits in the channel that its pins face. In a
+bank, the coverage and page-table macros stand along the north edge and face
+a 38.26 µm channel that holds the row cache (2 × 33.25 + 38.26 = 104.76 µm,
+the core width). The four pool macros stand in one row 10.8 µm below them, as
+two facing pairs around two 18.94 µm channels that hold the pool data path
+(4 × 16.72 + 2 × 18.94 = 104.76 µm). The band between the pool row and the
+south pins, 86.8 µm tall, holds the port registers, the command queue and the
+control. About 1,300 nets cross from that band into the pool row (the beat
+data into the pool channels, the readout data out of them, the page numbers
+and the row cache's command fields) against 2,426 vertical tracks after
+derating (789 on M3 in the channels and 1,637 on M5 over the whole width), so
+that cut is 54% full. The macros' own nets stay in their channels.
+
+In the context partition the two context RAMs stand in a column along the
+west edge and the two policy RAMs in a column along the east edge, both
+facing one 34.16 µm channel that holds the key compare (33.25 + 34.16 + 16.72
+= 84.13 µm, the core width). The lookup pipeline and the port registers lie
+in the band between the macros and the south pins. Facing both pairs into one
+channel halves the pin density of a channel in which the two context RAMs
+faced each other (flow runs 8 and 9).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Edge
+     - Pins
+     - Layers
+     - Place
+   * - Top, west
+     - 641
+     - M4, M6
+     - Ingress, on the strip's part of the edge (1 to 44 µm)
+   * - Top, east
+     - 640
+     - M4, M6
+     - Egress, on the strip's part of the edge (1 to 44 µm)
+   * - Top, north
+     - 66
+     - M5, M7
+     - Alerts, above the channel between ``u_bank1`` and ``u_bank2``
+   * - Top, south
+     - 87
+     - M5, M7
+     - Clocks, resets, ring and scan, within 40 µm of the middle, ``clk`` at
+       the middle on M5
+   * - Bank, south
+     - 1,435
+     - M3, M5
+     - About 69 µm of the 105.84 µm edge at 0.096 µm on each layer, clock
+       pin at the middle on M5
+   * - Context, south
+     - 449
+     - M3, M5
+     - About 22 µm of the 85.212 µm edge, clock pin at the middle on M5
+
+Layers
+------
+
+The banks route on M1 to M6, the context partition on M1 to M5 and the top on
+M1 to M7. Clocks route on M4 and above. The top crosses a bank only on M7,
+which runs vertically, and the context partition on M6 and M7.
+
+Power grid
+----------
+
+Each level has its own grid: M1 and M2 rails on every row, then straps up to
+the level's top layer, with its supply pins on that layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 16 16 24
+
+   * - Level
+     - Layer
+     - Width (µm)
+     - Pitch (µm)
+     - Direction
+     - Joins
+   * - ``fru_bank``
+     - M5
+     - 0.12
+     - 5.4
+     - vertical
+     - rails, macro M4 stripes
+   * - ``fru_bank``
+     - M6
+     - 0.288
+     - 5.4
+     - horizontal
+     - supply pins
+   * - ``fru_context``
+     - M5
+     - 0.12
+     - 5.4
+     - vertical
+     - rails, macro M4 stripes, supply pins
+   * - top
+     - M5, M6
+     - as the bank
+     - 5.4
+     - as the bank
+     - strip and channels
+   * - top
+     - M6 over ``u_context``
+     - 0.288
+     - 5.4
+     - horizontal
+     - the context partition's M5 pins
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - the banks' M6 pins, supply pins
+
+The static IR-drop limit of 3% of the supply on each rail is shared between
+the levels, because a partition's drop adds to the top's: 1.5% for the top
+and 1.5% for each partition, checked at each level with its own currents. The
+macro currents are taken from 4 mW per fakeram_256x128, 3 mW per
+fakeram7_64x256 and 2 mW per fakeram_256x64 (22 mW in a bank and 10 mW in the
+context partition), which are estimates.
+
+Figures and checks
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Target
+     - Measured by
+   * - Ingress throughput
+     - 1 beat a cycle, at least 950 per 1,000 cycles on the workload
+     - testbench figure ``ingress_beats_per_kcycle``
+   * - Egress throughput
+     - 1 beat a cycle while datagrams are ready
+     - testbench figure ``egress_beats_per_kcycle``
+   * - Verdict latency
+     - at most 6 cycles after B0, for a cached context
+     - testbench figure ``verdict_latency_cycles`` and an assertion
+   * - Back-to-back beats of one context
+     - never stall the coverage stage
+     - testbench assertion
+   * - Cells
+     - bank 24,000, context 18,000, top 12,000 (ceiling twice each)
+     - synthesis
+
+The workload offers a beat in every cycle: datagrams of 576 to 2,048 bytes
+without overlaps, each in two to four fragments at 8-byte offsets, the
+fragments of up to four datagrams interleaved, odd and even granule offsets
+both present, egress and alerts always ready. Both throughput figures count
+beats after the first 2,000 cycles.
