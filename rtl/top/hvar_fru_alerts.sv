@@ -1,0 +1,180 @@
+// Alert queue
+
+module hvar_fru_alerts import fru_pkg::*; (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [15:0]      alert_mask,
+
+  input  logic             cut_valid,
+  input  logic [63:0]      cut_record,
+  input  logic [BANKS-1:0] bank_alert_valid,
+  input  logic [63:0]      bank_alert_data [BANKS],
+
+  output logic             alert_valid,
+  input  logic             alert_ready,
+  output logic [63:0]      alert_data,
+
+  output logic             alert_sent,
+  output logic [2:0]       alerts_dropped,
+  output logic [2:0]       no_room_alerts
+);
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int SOURCE_W = $clog2(SOURCES);
+
+  logic [SOURCES-1:0] source_valid;
+  logic [63:0]        source_record [SOURCES];
+  logic [SOURCES-1:0] offered;
+  logic [SOURCES-1:0] hold_valid;
+  logic [63:0]        hold_record [SOURCES];
+  logic [SOURCES-1:0] moving;
+  logic [SOURCES-1:0] capture;
+  logic [SOURCES-1:0] drop;
+
+  // Bank pin registers
+  // Each clock gate is enabled straight from the valid pin, because no logic
+  // may sit between a partition pin and its register. The records hold no
+  // reset, so the gates need not be forced open during reset.
+  logic [BANKS-1:0] bank_valid_q;
+  logic [63:0]      bank_record_q [BANKS];
+
+  always_ff @(posedge clk) begin
+    bank_valid_q <= bank_alert_valid;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pin
+    logic        pin_clk;
+    logic [63:0] pin_record;
+
+    fru_clock_gate u_pin_gate (
+      .clk(clk),
+      .enable(bank_alert_valid[b]),
+      .scan_en(scan_en),
+      .gated_clk(pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      pin_record <= bank_alert_data[b];
+    end
+
+    assign bank_record_q[b] = pin_record;
+  end
+
+  // Sources: the ingress, then the banks
+  always_comb begin
+    source_valid[0] = cut_valid;
+    source_record[0] = cut_record;
+    for (int b = 0; b < BANKS; b++) begin
+      source_valid[b + 1] = bank_valid_q[b];
+      source_record[b + 1] = bank_record_q[b];
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      offered[s] = source_valid[s] & alert_mask[source_record[s][63:60]];
+      capture[s] = offered[s] & (~hold_valid[s] | moving[s]);
+      drop[s] = offered[s] & hold_valid[s] & ~moving[s];
+    end
+  end
+
+  // Holding register per source
+  for (genvar s = 0; s < SOURCES; s++) begin : g_hold
+    logic hold_clk;
+    logic [63:0] held;
+
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture[s] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held <= source_record[s];
+    end
+
+    assign hold_record[s] = held;
+  end
+
+  // Round-robin choice among held records
+  logic [SOURCE_W-1:0] last_grant;
+  logic [SOURCE_W-1:0] grant;
+  logic                grant_found;
+  logic                out_free;
+  logic [SOURCE_W-1:0] candidate;
+
+  always_comb begin
+    grant = last_grant;
+    grant_found = 1'b0;
+    for (int i = 1; i <= SOURCES; i++) begin
+      candidate = SOURCE_W'((32'(last_grant) + i) % SOURCES);
+      if (!grant_found && hold_valid[candidate]) begin
+        grant = candidate;
+        grant_found = 1'b1;
+      end
+    end
+  end
+
+  assign out_free = ~alert_valid | alert_ready;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      moving[s] = grant_found & out_free & (grant == SOURCE_W'(s));
+    end
+  end
+
+  // Count drops and no-room reports a cycle later
+  logic [SOURCES-1:0] drop_q;
+  logic [2:0]         drop_sum;
+  logic [2:0]         no_room_sum;
+
+  always_comb begin
+    drop_sum = '0;
+    no_room_sum = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      drop_sum = drop_sum + 3'(drop_q[s]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      no_room_sum = no_room_sum + 3'(bank_valid_q[b] && bank_record_q[b][63:60] == ALERT_NO_ROOM);
+    end
+  end
+
+  // Output register, loaded behind its own clock gate
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = grant_found & out_free;
+
+  fru_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    alert_data <= hold_record[grant];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      last_grant <= SOURCE_W'(SOURCES - 1);
+      alert_valid <= 1'b0;
+      alert_sent <= 1'b0;
+      drop_q <= '0;
+      alerts_dropped <= '0;
+      no_room_alerts <= '0;
+    end else begin
+      hold_valid <= capture | (hold_valid & ~moving);
+      if (out_load) begin
+        last_grant <= grant;
+      end
+      alert_valid <= out_load | (alert_valid & ~alert_ready);
+      alert_sent <= alert_valid & alert_ready;
+      drop_q <= drop;
+      alerts_dropped <= drop_sum;
+      no_room_alerts <= no_room_sum;
+    end
+  end
+
+endmodule

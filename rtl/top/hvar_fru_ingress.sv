@@ -1,0 +1,288 @@
+// Ingress, beat counting and aligner
+
+module hvar_fru_ingress import fru_pkg::*; #(
+  parameter int LINE_W = 551
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              reset_early_n,
+  input  logic              scan_en,
+  input  logic              have_config,
+  input  logic              enable,
+
+  input  logic              in_valid,
+  output logic              in_ready,
+  input  logic              in_sop,
+  input  logic [DATA_W-1:0] in_data,
+  input  logic [KEY_W-1:0]  in_key,
+  input  logic [12:0]       in_offset,
+  input  logic [15:0]       in_length,
+  input  logic              in_more,
+
+  output logic              lookup_valid,
+  output logic [KEY_W-1:0]  lookup_key,
+  output logic [12:0]       lookup_offset,
+  output logic [15:0]       lookup_length,
+  output logic              lookup_more,
+  input  logic              lookup_credit,
+
+  output logic              line_valid,
+  output logic [LINE_W-1:0] line_entry,
+  input  logic              line_ready,
+
+  output logic              cut_valid,
+  output logic [63:0]       cut_record,
+  output logic              beat_taken,
+  output logic [1:0]        cuts_taken
+);
+
+  localparam int CREDIT_W = $clog2(LOOKUP_CREDITS + 1);
+
+  // Input register
+  logic              i0_valid;
+  logic              i0_sop;
+  logic [DATA_W-1:0] i0_data;
+  logic [KEY_W-1:0]  i0_key;
+  logic [12:0]       i0_offset;
+  logic [15:0]       i0_length;
+  logic              i0_more;
+  logic              i0_clk;
+
+  fru_clock_gate u_i0_gate (
+    .clk(clk),
+    .enable(in_ready | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(i0_clk)
+  );
+
+  always_ff @(posedge i0_clk) begin
+    i0_sop <= in_sop;
+    i0_data <= in_data;
+    i0_key <= in_key;
+    i0_offset <= in_offset;
+    i0_length <= in_length;
+    i0_more <= in_more;
+  end
+
+  // Skid register
+  logic              skid_valid;
+  logic              skid_sop;
+  logic [DATA_W-1:0] skid_data;
+  logic [KEY_W-1:0]  skid_key;
+  logic [12:0]       skid_offset;
+  logic [15:0]       skid_length;
+  logic              skid_more;
+  logic              skid_clk;
+  logic              i0_to_skid;
+
+  fru_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(i0_to_skid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_sop <= i0_sop;
+    skid_data <= i0_data;
+    skid_key <= i0_key;
+    skid_offset <= i0_offset;
+    skid_length <= i0_length;
+    skid_more <= i0_more;
+  end
+
+  // Front beat, the older of skid and input register
+  logic              front_valid;
+  logic              front_sop;
+  logic [DATA_W-1:0] front_data;
+  logic [KEY_W-1:0]  front_key;
+  logic [12:0]       front_offset;
+  logic [15:0]       front_length;
+  logic              front_more;
+
+  assign front_valid = skid_valid | i0_valid;
+  assign front_sop = skid_valid ? skid_sop : i0_sop;
+  assign front_data = skid_valid ? skid_data : i0_data;
+  assign front_key = skid_valid ? skid_key : i0_key;
+  assign front_offset = skid_valid ? skid_offset : i0_offset;
+  assign front_length = skid_valid ? skid_length : i0_length;
+  assign front_more = skid_valid ? skid_more : i0_more;
+
+  // Fragment state
+  logic              open_q;
+  logic              discarding_q;
+  logic [13:0]       remaining_q;
+  logic [12:0]       granule_q;
+  logic [2:0]        rotate_q;
+  logic [15:0]       length_q;
+  logic [12:0]       start_q;
+  logic [31:0]       key_low_q;
+  logic [CREDIT_W-1:0] credits;
+
+  // Classify the front beat
+  logic [13:0] granules_total;
+  logic        zero_length;
+  logic [13:0] remaining;
+  logic        last;
+  logic [3:0]  count;
+  logic        discard;
+  logic        cut_open;
+  logic        new_run;
+  logic        front_go;
+  logic        lookup_go;
+  logic [12:0] beat_granule;
+  logic [2:0]  rotate;
+  logic [15:0] frag_length;
+  logic [7:0]  low_mask;
+  logic [7:0]  mask;
+
+  assign granules_total = 14'(({1'b0, front_length} + 17'd7) >> 3);
+  assign zero_length = front_sop & (front_length == 16'd0);
+  assign remaining = front_sop ? granules_total : remaining_q;
+  assign last = (remaining <= 14'd8);
+  assign count = last ? remaining[3:0] : 4'd8;
+  assign discard = (~front_sop & ~open_q) | zero_length;
+  assign cut_open = front_sop & open_q;
+  assign new_run = ~front_sop & ~open_q & ~discarding_q;
+  assign front_go = front_valid & (discard | (line_ready & (~front_sop | (credits != '0))));
+  assign lookup_go = front_go & front_sop & ~zero_length;
+  assign beat_granule = front_sop ? front_offset : granule_q + 13'd8;
+  assign rotate = front_sop ? front_offset[2:0] : rotate_q;
+  assign frag_length = front_sop ? front_length : length_q;
+
+  // Build the slot mask, rotated like the data
+  assign low_mask = 8'((9'd1 << count) - 9'd1);
+  assign mask = (low_mask << rotate) | (low_mask >> (4'd8 - {1'b0, rotate}));
+
+  // Rotate the beat by the fragment's start granule mod 8
+  logic [DATA_W-1:0] rotate_1;
+  logic [DATA_W-1:0] rotate_2;
+  logic [DATA_W-1:0] aligned;
+
+  assign rotate_1 = rotate[0] ? {front_data[447:0], front_data[511:448]} : front_data;
+  assign rotate_2 = rotate[1] ? {rotate_1[383:0], rotate_1[511:384]} : rotate_1;
+  assign aligned = rotate[2] ? {rotate_2[255:0], rotate_2[511:256]} : rotate_2;
+
+  assign line_valid = front_go & ~discard;
+  assign line_entry = {frag_length, last, front_sop, beat_granule, mask, aligned};
+
+  // Cut record: the open fragment when cut, else the discarded beat
+  assign cut_valid = front_go & (cut_open | zero_length | new_run);
+  assign cut_record = cut_open
+                    ? {ALERT_CUT, 12'h000, start_q, 3'b000, key_low_q}
+                    : {ALERT_CUT, 12'h000, front_offset, 3'b000, front_key[31:0]};
+  assign beat_taken = front_go;
+  assign cuts_taken = {1'b0, front_go & (cut_open | zero_length | new_run)}
+                    + {1'b0, front_go & cut_open & zero_length};
+
+  // Advance the fragment state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+      discarding_q <= 1'b0;
+      remaining_q <= '0;
+      granule_q <= '0;
+      rotate_q <= '0;
+      length_q <= '0;
+      start_q <= '0;
+      key_low_q <= '0;
+    end else if (front_go) begin
+      discarding_q <= ~front_sop & ~open_q;
+      if (discard) begin
+        open_q <= ~zero_length & open_q;
+      end else begin
+        open_q <= ~last;
+        remaining_q <= remaining - 14'd8;
+        granule_q <= beat_granule;
+      end
+      if (front_sop) begin
+        rotate_q <= front_offset[2:0];
+        length_q <= front_length;
+        start_q <= front_offset;
+        key_low_q <= front_key[31:0];
+      end
+    end
+  end
+
+  // Lookup port
+  logic lookup_clk;
+
+  fru_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_go | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_key <= front_key;
+    lookup_offset <= front_offset;
+    lookup_length <= front_length;
+    lookup_more <= front_more;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      credits <= '0;
+    end else begin
+      lookup_valid <= lookup_go;
+      credits <= credits + CREDIT_W'(lookup_credit) - CREDIT_W'(lookup_go);
+    end
+  end
+
+  // Skid control
+  logic i0_leaves;
+  logic skid_valid_next;
+  logic i0_valid_next;
+
+  assign i0_to_skid = i0_valid & (skid_valid ? front_go : ~front_go);
+  assign i0_leaves = i0_valid & (~skid_valid | front_go);
+  assign skid_valid_next = (skid_valid & ~front_go) | i0_to_skid;
+  assign i0_valid_next = in_ready ? in_valid : (i0_valid & ~i0_leaves);
+
+  // Track the fragment at the pins, so that a disable waits for its end
+  // The count runs on the input register, one beat behind the pins, and the
+  // beat taken in this cycle is subtracted from it.
+  logic        accept;
+  logic        i0_new;
+  logic [10:0] beats;
+  logic [10:0] pin_left;
+  logic [10:0] pin_left_now;
+  logic        open_next;
+
+  assign accept = in_valid & in_ready;
+  assign beats = 11'(({1'b0, i0_length} + 17'd63) >> 6);
+
+  always_comb begin
+    pin_left_now = pin_left;
+    if (i0_new) begin
+      if (i0_sop) begin
+        pin_left_now = (beats == 11'd0) ? 11'd0 : beats - 11'd1;
+      end else if (pin_left != 11'd0) begin
+        pin_left_now = pin_left - 11'd1;
+      end
+    end
+  end
+
+  assign open_next = (pin_left_now > 11'(accept));
+
+  // in_ready falls with the synchronized reset, one cycle before the
+  // registered reset clears the ingress, so that no beat is taken into it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i0_valid <= 1'b0;
+      i0_new <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+      pin_left <= '0;
+    end else begin
+      i0_valid <= i0_valid_next;
+      i0_new <= accept;
+      skid_valid <= skid_valid_next;
+      in_ready <= reset_early_n & have_config & (enable | open_next) & ~(skid_valid_next & i0_valid_next);
+      pin_left <= pin_left_now;
+    end
+  end
+
+endmodule
