@@ -1,0 +1,55 @@
+# Top level settings
+
+# Outline
+# A 2:1 die at 52% utilization over the cells and macros of every level:
+# the first synthesis gave 78,901 um2 (four banks of 16,511.6, the context
+# partition 7,023.5 and the top 5,831.0, macros included), so 151,733 um2
+# of die. A strip along the south edge holds the ingress, aligner, steer
+# and merge, and the partitions stand in one row above it, up to the core's
+# north edge.
+set die_width 550.8
+set die_height 275.4
+set core_margin 1.08
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set strip_height 45.0
+set partition_channel 10.0
+set partition_row {u_context u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Keep-out around the partitions
+set macro_halo 1.08
+
+# Alert queue at the north end of the channel between banks 1 and 2
+# The queue takes about 250 um2, which fills half of 10 x 80 um.
+set alert_queue_height 80.0
+
+# Routing
+# The top crosses a bank only on M7 and the context partition on M6 and M7,
+# as the blocks' abstracts obstruct every layer that they use.
+set top_layer M7
+
+# Power grid
+# M6 straps run over the context partition and join its M5 pins; M7 straps
+# run over everything and join the banks' M6 pins. The M6 straps stand
+# twice as far apart as in the partitions, to leave horizontal tracks in
+# the strip, which carries the command bus and the merge chain.
+set grid_pin_layer M7
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3 via {}}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513 via {}}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0 via {-cut_pitch {0.34 0.08}}}
+}
+set grid_blocks {
+  fru_bank {layers {M6 M7} via {-cut_pitch {0.34 0.08}}}
+  fru_context {layers {M5 M6} via {}}
+}
+
+# Placement
+set place_density 0.6
+set sram_pin_band 0
+set sram_pin_density 0
+
+# Scan
+set scan_chains {clk {20 21 22} ring_clk {23}}
+set scan_column_width 3.0
+set scan_partitions {u_context 0 u_bank0 4 u_bank1 8 u_bank2 12 u_bank3 16}
+set partition_chains 4
