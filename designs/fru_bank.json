@@ -1,0 +1,69 @@
+{
+  "top": "fru_bank",
+  "files": [
+    "rtl/fru_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/bank/fru_bank_pkg.sv",
+    "rtl/bank/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.853,
+      "target_ns": 0.853
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hvar_fru_tb",
+    "files": [
+      "rtl/context/*.sv",
+      "rtl/top/*.sv",
+      "model/fru_ref_model.sv",
+      "tb/fru_tb_pkg.sv",
+      "tb/hvar_fru_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fru_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_64x256",
+      "model": "model/sram/fakeram7_64x256.sv"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "model/sram/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "model/sram/fakeram_256x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fru_bank/settings.tcl",
+    "sdc": [
+      "constraints/fru_bank.drivers.sdc",
+      "constraints/fru_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

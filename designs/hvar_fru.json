@@ -1,0 +1,86 @@
+{
+  "top": "hvar_fru",
+  "files": [
+    "rtl/fru_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/bank/fru_bank_pkg.sv",
+    "rtl/bank/*.sv",
+    "rtl/context/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.853,
+      "target_ns": 0.853
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hvar_fru_tb",
+    "files": [
+      "model/fru_ref_model.sv",
+      "tb/fru_tb_pkg.sv",
+      "tb/hvar_fru_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fru_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_64x256",
+      "model": "model/sram/fakeram7_64x256.sv"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "model/sram/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "model/sram/fakeram_256x64.sv"
+    },
+    {
+      "name": "fru_context"
+    },
+    {
+      "name": "fru_bank"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hvar_fru/settings.tcl",
+    "sdc": [
+      "constraints/hvar_fru.drivers.sdc",
+      "constraints/hvar_fru.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,7 @@
+# hvar-fru partitions as black boxes, before their views exist
+
+[[macro]]
+name = "fru_context"
+
+[[macro]]
+name = "fru_bank"
