@@ -56,3 +56,7 @@ define prove
 	lock=$$(realpath $(BUILD))/.tool.lock; cd $$(realpath $(BUILD)/$(1)/eqcheck) && flock $$lock timeout $$(( $(EQCHECK_TIMEOUT) + 300 )) eqcheck --config job.yaml \
 	  > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 endef
+
+# Four-state simulator for the bench's X check
+POPPY ?= poppy
+FOUR_STATE_RUN = $(POPPY) sim -f $(1) --top hvar_fru_tb --seed $(BENCH_SEED) --threads 1
