@@ -32,18 +32,18 @@ set outside_max 512
 set outside_min 15
 
 # Commands from the steer stage
-set command_inputs [get_ports {cmd_valid cmd_kind* cmd_set* cmd_generation cmd_new cmd_slow cmd_policy* cmd_frag_offset* cmd_frag_length* cmd_total_known cmd_total_length* cmd_beat_granule* cmd_first cmd_last cmd_mask* cmd_data* cmd_key* cmd_alert*}]
+set command_inputs [get_ports {cmd_valid cmd_kind* cmd_set* cmd_generation cmd_new cmd_slow cmd_policy* cmd_frag_offset* cmd_frag_length* cmd_total_known cmd_total_length* cmd_beat_granule* cmd_first cmd_last cmd_mask* cmd_data* cmd_key* cmd_alert* cmd_more}]
 set_input_delay {*}$core -max $outside_max $command_inputs
 set_input_delay {*}$core -min $outside_min $command_inputs
 set_output_delay {*}$core -max $outside_max [get_ports cmd_credit]
 set_output_delay {*}$core -min -$outside_min [get_ports cmd_credit]
 
 # Datagram beats to the merge
-set dgram_outputs [get_ports {dgram_valid dgram_data* dgram_key* dgram_offset* dgram_bytes* dgram_sop dgram_eop dgram_more dgram_slow dgram_evasion}]
+set dgram_outputs [get_ports {dgram_valid dgram_ready dgram_data* dgram_key* dgram_offset* dgram_bytes* dgram_sop dgram_eop dgram_more dgram_slow dgram_evasion}]
 set_output_delay {*}$core -max $outside_max $dgram_outputs
 set_output_delay {*}$core -min -$outside_min $dgram_outputs
-set_input_delay {*}$core -max $outside_max [get_ports dgram_credit]
-set_input_delay {*}$core -min $outside_min [get_ports dgram_credit]
+set_input_delay {*}$core -max $outside_max [get_ports dgram_grant]
+set_input_delay {*}$core -min $outside_min [get_ports dgram_grant]
 
 # Verdicts and alerts
 set verdict_outputs [get_ports {verdict_valid verdict_overlap verdict_keep_new verdict_alert_valid verdict_alert_data*}]

@@ -45,7 +45,7 @@ module hvar_fru import fru_pkg::*; #(
   output logic [15:0]            ring_out_data
 );
 
-  localparam int LINE_W = 16 + 1 + 1 + 13 + 8 + DATA_W;
+  localparam int LINE_W = 1 + 16 + 1 + 1 + 13 + 8 + DATA_W;
   localparam int LINE_STAGES = 6;
   localparam int COUNTERS = 14;
   localparam int ITEMS = COUNTERS + 1 + BANKS;
@@ -147,24 +147,27 @@ module hvar_fru import fru_pkg::*; #(
 
   // Bank partition ports
   logic [BANKS-1:0]     cmd_valid;
-  logic [1:0]           cmd_kind [BANKS];
-  logic [SET_W-1:0]     cmd_set [BANKS];
-  logic [BANKS-1:0]     cmd_generation;
-  logic [BANKS-1:0]     cmd_new;
-  logic [BANKS-1:0]     cmd_slow;
-  logic [2:0]           cmd_policy [BANKS];
-  logic [12:0]          cmd_frag_offset [BANKS];
-  logic [15:0]          cmd_frag_length [BANKS];
-  logic [BANKS-1:0]     cmd_total_known;
-  logic [11:0]          cmd_total_length [BANKS];
-  logic [12:0]          cmd_beat_granule [BANKS];
-  logic [BANKS-1:0]     cmd_first;
-  logic [BANKS-1:0]     cmd_last;
-  logic [7:0]           cmd_mask [BANKS];
-  logic [DATA_W-1:0]    cmd_data [BANKS];
-  logic [KEY_W-1:0]     cmd_key [BANKS];
-  logic [3:0]           cmd_alert [BANKS];
+  logic [1:0]           cmd_kind;
+  logic [SET_W-1:0]     cmd_set;
+  logic                 cmd_generation;
+  logic                 cmd_new;
+  logic                 cmd_slow;
+  logic [2:0]           cmd_policy;
+  logic [12:0]          cmd_frag_offset;
+  logic [15:0]          cmd_frag_length;
+  logic                 cmd_more;
+  logic                 cmd_total_known;
+  logic [11:0]          cmd_total_length;
+  logic [12:0]          cmd_beat_granule;
+  logic                 cmd_first;
+  logic                 cmd_last;
+  logic [7:0]           cmd_mask;
+  logic [DATA_W-1:0]    cmd_data;
+  logic [KEY_W-1:0]     cmd_key;
+  logic [3:0]           cmd_alert;
   logic [BANKS-1:0]     cmd_credit;
+  logic [BANKS-1:0]     dgram_ready;
+  logic [BANKS-1:0]     dgram_grant;
   logic [BANKS-1:0]     dgram_valid;
   logic [DATA_W-1:0]    dgram_data [BANKS];
   logic [KEY_W-1:0]     dgram_key [BANKS];
@@ -175,7 +178,6 @@ module hvar_fru import fru_pkg::*; #(
   logic [BANKS-1:0]     dgram_more;
   logic [BANKS-1:0]     dgram_slow;
   logic [BANKS-1:0]     dgram_evasion;
-  logic [BANKS-1:0]     dgram_credit;
   logic [BANKS-1:0]     verdict_valid;
   logic [BANKS-1:0]     verdict_overlap;
   logic [BANKS-1:0]     verdict_alert_valid;
@@ -286,6 +288,7 @@ module hvar_fru import fru_pkg::*; #(
     .cmd_policy(cmd_policy),
     .cmd_frag_offset(cmd_frag_offset),
     .cmd_frag_length(cmd_frag_length),
+    .cmd_more(cmd_more),
     .cmd_total_known(cmd_total_known),
     .cmd_total_length(cmd_total_length),
     .cmd_beat_granule(cmd_beat_granule),
@@ -305,7 +308,8 @@ module hvar_fru import fru_pkg::*; #(
     .clk(clk),
     .rst_n(top_rst_n),
     .scan_en(scan_en),
-    .credit_start(credit_start),
+    .dgram_ready(dgram_ready),
+    .dgram_grant(dgram_grant),
     .dgram_valid(dgram_valid),
     .dgram_data(dgram_data),
     .dgram_key(dgram_key),
@@ -316,7 +320,6 @@ module hvar_fru import fru_pkg::*; #(
     .dgram_more(dgram_more),
     .dgram_slow(dgram_slow),
     .dgram_evasion(dgram_evasion),
-    .dgram_credit(dgram_credit),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_channel(out_channel),
@@ -593,24 +596,27 @@ module hvar_fru import fru_pkg::*; #(
     .scan_in(scan_in[7:4]),
     .scan_out(),
     .cmd_valid(cmd_valid[0]),
-    .cmd_kind(cmd_kind[0]),
-    .cmd_set(cmd_set[0]),
-    .cmd_generation(cmd_generation[0]),
-    .cmd_new(cmd_new[0]),
-    .cmd_slow(cmd_slow[0]),
-    .cmd_policy(cmd_policy[0]),
-    .cmd_frag_offset(cmd_frag_offset[0]),
-    .cmd_frag_length(cmd_frag_length[0]),
-    .cmd_total_known(cmd_total_known[0]),
-    .cmd_total_length(cmd_total_length[0]),
-    .cmd_beat_granule(cmd_beat_granule[0]),
-    .cmd_first(cmd_first[0]),
-    .cmd_last(cmd_last[0]),
-    .cmd_mask(cmd_mask[0]),
-    .cmd_data(cmd_data[0]),
-    .cmd_key(cmd_key[0]),
-    .cmd_alert(cmd_alert[0]),
+    .cmd_kind(cmd_kind),
+    .cmd_set(cmd_set),
+    .cmd_generation(cmd_generation),
+    .cmd_new(cmd_new),
+    .cmd_slow(cmd_slow),
+    .cmd_policy(cmd_policy),
+    .cmd_frag_offset(cmd_frag_offset),
+    .cmd_frag_length(cmd_frag_length),
+    .cmd_more(cmd_more),
+    .cmd_total_known(cmd_total_known),
+    .cmd_total_length(cmd_total_length),
+    .cmd_beat_granule(cmd_beat_granule),
+    .cmd_first(cmd_first),
+    .cmd_last(cmd_last),
+    .cmd_mask(cmd_mask),
+    .cmd_data(cmd_data),
+    .cmd_key(cmd_key),
+    .cmd_alert(cmd_alert),
     .cmd_credit(cmd_credit[0]),
+    .dgram_ready(dgram_ready[0]),
+    .dgram_grant(dgram_grant[0]),
     .dgram_valid(dgram_valid[0]),
     .dgram_data(dgram_data[0]),
     .dgram_key(dgram_key[0]),
@@ -621,7 +627,6 @@ module hvar_fru import fru_pkg::*; #(
     .dgram_more(dgram_more[0]),
     .dgram_slow(dgram_slow[0]),
     .dgram_evasion(dgram_evasion[0]),
-    .dgram_credit(dgram_credit[0]),
     .verdict_valid(verdict_valid[0]),
     .verdict_overlap(verdict_overlap[0]),
     .verdict_keep_new(),
@@ -645,24 +650,27 @@ module hvar_fru import fru_pkg::*; #(
     .scan_in(scan_in[11:8]),
     .scan_out(),
     .cmd_valid(cmd_valid[1]),
-    .cmd_kind(cmd_kind[1]),
-    .cmd_set(cmd_set[1]),
-    .cmd_generation(cmd_generation[1]),
-    .cmd_new(cmd_new[1]),
-    .cmd_slow(cmd_slow[1]),
-    .cmd_policy(cmd_policy[1]),
-    .cmd_frag_offset(cmd_frag_offset[1]),
-    .cmd_frag_length(cmd_frag_length[1]),
-    .cmd_total_known(cmd_total_known[1]),
-    .cmd_total_length(cmd_total_length[1]),
-    .cmd_beat_granule(cmd_beat_granule[1]),
-    .cmd_first(cmd_first[1]),
-    .cmd_last(cmd_last[1]),
-    .cmd_mask(cmd_mask[1]),
-    .cmd_data(cmd_data[1]),
-    .cmd_key(cmd_key[1]),
-    .cmd_alert(cmd_alert[1]),
+    .cmd_kind(cmd_kind),
+    .cmd_set(cmd_set),
+    .cmd_generation(cmd_generation),
+    .cmd_new(cmd_new),
+    .cmd_slow(cmd_slow),
+    .cmd_policy(cmd_policy),
+    .cmd_frag_offset(cmd_frag_offset),
+    .cmd_frag_length(cmd_frag_length),
+    .cmd_more(cmd_more),
+    .cmd_total_known(cmd_total_known),
+    .cmd_total_length(cmd_total_length),
+    .cmd_beat_granule(cmd_beat_granule),
+    .cmd_first(cmd_first),
+    .cmd_last(cmd_last),
+    .cmd_mask(cmd_mask),
+    .cmd_data(cmd_data),
+    .cmd_key(cmd_key),
+    .cmd_alert(cmd_alert),
     .cmd_credit(cmd_credit[1]),
+    .dgram_ready(dgram_ready[1]),
+    .dgram_grant(dgram_grant[1]),
     .dgram_valid(dgram_valid[1]),
     .dgram_data(dgram_data[1]),
     .dgram_key(dgram_key[1]),
@@ -673,7 +681,6 @@ module hvar_fru import fru_pkg::*; #(
     .dgram_more(dgram_more[1]),
     .dgram_slow(dgram_slow[1]),
     .dgram_evasion(dgram_evasion[1]),
-    .dgram_credit(dgram_credit[1]),
     .verdict_valid(verdict_valid[1]),
     .verdict_overlap(verdict_overlap[1]),
     .verdict_keep_new(),
@@ -697,24 +704,27 @@ module hvar_fru import fru_pkg::*; #(
     .scan_in(scan_in[15:12]),
     .scan_out(),
     .cmd_valid(cmd_valid[2]),
-    .cmd_kind(cmd_kind[2]),
-    .cmd_set(cmd_set[2]),
-    .cmd_generation(cmd_generation[2]),
-    .cmd_new(cmd_new[2]),
-    .cmd_slow(cmd_slow[2]),
-    .cmd_policy(cmd_policy[2]),
-    .cmd_frag_offset(cmd_frag_offset[2]),
-    .cmd_frag_length(cmd_frag_length[2]),
-    .cmd_total_known(cmd_total_known[2]),
-    .cmd_total_length(cmd_total_length[2]),
-    .cmd_beat_granule(cmd_beat_granule[2]),
-    .cmd_first(cmd_first[2]),
-    .cmd_last(cmd_last[2]),
-    .cmd_mask(cmd_mask[2]),
-    .cmd_data(cmd_data[2]),
-    .cmd_key(cmd_key[2]),
-    .cmd_alert(cmd_alert[2]),
+    .cmd_kind(cmd_kind),
+    .cmd_set(cmd_set),
+    .cmd_generation(cmd_generation),
+    .cmd_new(cmd_new),
+    .cmd_slow(cmd_slow),
+    .cmd_policy(cmd_policy),
+    .cmd_frag_offset(cmd_frag_offset),
+    .cmd_frag_length(cmd_frag_length),
+    .cmd_more(cmd_more),
+    .cmd_total_known(cmd_total_known),
+    .cmd_total_length(cmd_total_length),
+    .cmd_beat_granule(cmd_beat_granule),
+    .cmd_first(cmd_first),
+    .cmd_last(cmd_last),
+    .cmd_mask(cmd_mask),
+    .cmd_data(cmd_data),
+    .cmd_key(cmd_key),
+    .cmd_alert(cmd_alert),
     .cmd_credit(cmd_credit[2]),
+    .dgram_ready(dgram_ready[2]),
+    .dgram_grant(dgram_grant[2]),
     .dgram_valid(dgram_valid[2]),
     .dgram_data(dgram_data[2]),
     .dgram_key(dgram_key[2]),
@@ -725,7 +735,6 @@ module hvar_fru import fru_pkg::*; #(
     .dgram_more(dgram_more[2]),
     .dgram_slow(dgram_slow[2]),
     .dgram_evasion(dgram_evasion[2]),
-    .dgram_credit(dgram_credit[2]),
     .verdict_valid(verdict_valid[2]),
     .verdict_overlap(verdict_overlap[2]),
     .verdict_keep_new(),
@@ -749,24 +758,27 @@ module hvar_fru import fru_pkg::*; #(
     .scan_in(scan_in[19:16]),
     .scan_out(),
     .cmd_valid(cmd_valid[3]),
-    .cmd_kind(cmd_kind[3]),
-    .cmd_set(cmd_set[3]),
-    .cmd_generation(cmd_generation[3]),
-    .cmd_new(cmd_new[3]),
-    .cmd_slow(cmd_slow[3]),
-    .cmd_policy(cmd_policy[3]),
-    .cmd_frag_offset(cmd_frag_offset[3]),
-    .cmd_frag_length(cmd_frag_length[3]),
-    .cmd_total_known(cmd_total_known[3]),
-    .cmd_total_length(cmd_total_length[3]),
-    .cmd_beat_granule(cmd_beat_granule[3]),
-    .cmd_first(cmd_first[3]),
-    .cmd_last(cmd_last[3]),
-    .cmd_mask(cmd_mask[3]),
-    .cmd_data(cmd_data[3]),
-    .cmd_key(cmd_key[3]),
-    .cmd_alert(cmd_alert[3]),
+    .cmd_kind(cmd_kind),
+    .cmd_set(cmd_set),
+    .cmd_generation(cmd_generation),
+    .cmd_new(cmd_new),
+    .cmd_slow(cmd_slow),
+    .cmd_policy(cmd_policy),
+    .cmd_frag_offset(cmd_frag_offset),
+    .cmd_frag_length(cmd_frag_length),
+    .cmd_more(cmd_more),
+    .cmd_total_known(cmd_total_known),
+    .cmd_total_length(cmd_total_length),
+    .cmd_beat_granule(cmd_beat_granule),
+    .cmd_first(cmd_first),
+    .cmd_last(cmd_last),
+    .cmd_mask(cmd_mask),
+    .cmd_data(cmd_data),
+    .cmd_key(cmd_key),
+    .cmd_alert(cmd_alert),
     .cmd_credit(cmd_credit[3]),
+    .dgram_ready(dgram_ready[3]),
+    .dgram_grant(dgram_grant[3]),
     .dgram_valid(dgram_valid[3]),
     .dgram_data(dgram_data[3]),
     .dgram_key(dgram_key[3]),
@@ -777,7 +789,6 @@ module hvar_fru import fru_pkg::*; #(
     .dgram_more(dgram_more[3]),
     .dgram_slow(dgram_slow[3]),
     .dgram_evasion(dgram_evasion[3]),
-    .dgram_credit(dgram_credit[3]),
     .verdict_valid(verdict_valid[3]),
     .verdict_overlap(verdict_overlap[3]),
     .verdict_keep_new(),

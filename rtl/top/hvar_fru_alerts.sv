@@ -9,7 +9,9 @@ module hvar_fru_alerts import fru_pkg::*; (
   input  logic             cut_valid,
   input  logic [63:0]      cut_record,
   input  logic [BANKS-1:0] bank_alert_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]      bank_alert_data [BANKS],
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic             alert_valid,
   input  logic             alert_ready,
@@ -35,7 +37,8 @@ module hvar_fru_alerts import fru_pkg::*; (
   // Bank pin registers
   // Each clock gate is enabled straight from the valid pin, because no logic
   // may sit between a partition pin and its register. The records hold no
-  // reset, so the gates need not be forced open during reset.
+  // reset, so the gates need not be forced open during reset. The bank sends
+  // zero in bits [59:58], which are not registered and take the bank number.
   logic [BANKS-1:0] bank_valid_q;
   logic [63:0]      bank_record_q [BANKS];
 
@@ -45,7 +48,8 @@ module hvar_fru_alerts import fru_pkg::*; (
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pin
     logic        pin_clk;
-    logic [63:0] pin_record;
+    logic [3:0]  pin_type;
+    logic [57:0] pin_rest;
 
     fru_clock_gate u_pin_gate (
       .clk(clk),
@@ -55,10 +59,11 @@ module hvar_fru_alerts import fru_pkg::*; (
     );
 
     always_ff @(posedge pin_clk) begin
-      pin_record <= bank_alert_data[b];
+      pin_type <= bank_alert_data[b][63:60];
+      pin_rest <= bank_alert_data[b][57:0];
     end
 
-    assign bank_record_q[b] = pin_record;
+    assign bank_record_q[b] = {pin_type, WAY_W'(b), pin_rest};
   end
 
   // Sources: the ingress, then the banks

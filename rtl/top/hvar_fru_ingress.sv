@@ -1,7 +1,7 @@
 // Ingress, beat counting and aligner
 
 module hvar_fru_ingress import fru_pkg::*; #(
-  parameter int LINE_W = 551
+  parameter int LINE_W = 552
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -115,6 +115,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
   logic [12:0]       granule_q;
   logic [2:0]        rotate_q;
   logic [15:0]       length_q;
+  logic              more_q;
   logic [12:0]       start_q;
   logic [31:0]       key_low_q;
   logic [CREDIT_W-1:0] credits;
@@ -133,6 +134,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
   logic [12:0] beat_granule;
   logic [2:0]  rotate;
   logic [15:0] frag_length;
+  logic        frag_more;
   logic [7:0]  low_mask;
   logic [7:0]  mask;
 
@@ -149,6 +151,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
   assign beat_granule = front_sop ? front_offset : granule_q + 13'd8;
   assign rotate = front_sop ? front_offset[2:0] : rotate_q;
   assign frag_length = front_sop ? front_length : length_q;
+  assign frag_more = front_sop ? front_more : more_q;
 
   // Build the slot mask, rotated like the data
   assign low_mask = 8'((9'd1 << count) - 9'd1);
@@ -164,7 +167,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
   assign aligned = rotate[2] ? {rotate_2[255:0], rotate_2[511:256]} : rotate_2;
 
   assign line_valid = front_go & ~discard;
-  assign line_entry = {frag_length, last, front_sop, beat_granule, mask, aligned};
+  assign line_entry = {frag_more, frag_length, last, front_sop, beat_granule, mask, aligned};
 
   // Cut record: the open fragment when cut, else the discarded beat
   assign cut_valid = front_go & (cut_open | zero_length | new_run);
@@ -184,6 +187,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
       granule_q <= '0;
       rotate_q <= '0;
       length_q <= '0;
+      more_q <= 1'b0;
       start_q <= '0;
       key_low_q <= '0;
     end else if (front_go) begin
@@ -198,6 +202,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
       if (front_sop) begin
         rotate_q <= front_offset[2:0];
         length_q <= front_length;
+        more_q <= front_more;
         start_q <= front_offset;
         key_low_q <= front_key[31:0];
       end

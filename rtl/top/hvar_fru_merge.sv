@@ -1,11 +1,12 @@
-// Egress merge chain
+// Egress grant and merge chain
 
 module hvar_fru_merge import fru_pkg::*; (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic              credit_start,
 
+  input  logic [BANKS-1:0]  dgram_ready,
+  output logic [BANKS-1:0]  dgram_grant,
   input  logic [BANKS-1:0]  dgram_valid,
   input  logic [DATA_W-1:0] dgram_data [BANKS],
   input  logic [KEY_W-1:0]  dgram_key [BANKS],
@@ -16,7 +17,6 @@ module hvar_fru_merge import fru_pkg::*; (
   input  logic [BANKS-1:0]  dgram_more,
   input  logic [BANKS-1:0]  dgram_slow,
   input  logic [BANKS-1:0]  dgram_evasion,
-  output logic [BANKS-1:0]  dgram_credit,
 
   output logic              out_valid,
   input  logic              out_ready,
@@ -36,49 +36,59 @@ module hvar_fru_merge import fru_pkg::*; (
 );
 
   localparam int BEAT_W = 5 + 7 + 16 + KEY_W + DATA_W;
-  localparam int STAGES = BANKS - 1;
-  localparam int AVAIL_W = 2;
+  localparam int SLOT_W = WAY_W + BEAT_W;
+  localparam int ADVERTISED_W = 6;
 
-  // Channel queues, one under each bank
+  // Egress FIFO depth, the grant-to-egress loop
+  // A beat granted in cycle g reaches the output register in g + 7 (grant
+  // flop, two bank cycles, pin register, two chain stages, output register).
+  // Its pop is registered in g + 8 and counts for the grant decided in that
+  // cycle, so a place is held for 8 cycles and 8 places let one bank alone
+  // send a beat every cycle.
+  localparam int EGRESS_ENTRIES = 8;
+  localparam int ROOM_W = $clog2(EGRESS_ENTRIES + 1);
+
+  // Pin registers, one set under each bank
+  logic [BANKS-1:0]  advertised;
   logic [BANKS-1:0]  arrived;
-  logic [BEAT_W-1:0] head [BANKS];
-  logic [BANKS-1:0]  pop;
+  logic [BEAT_W-1:0] pin_beat [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_channel
     hvar_fru_merge_channel #(.BEAT_W(BEAT_W)) u_channel (
       .clk(clk),
-      .rst_n(rst_n),
       .scan_en(scan_en),
-      .credit_start(credit_start),
+      .dgram_ready(dgram_ready[b]),
       .dgram_valid(dgram_valid[b]),
       .dgram_beat({dgram_evasion[b], dgram_slow[b], dgram_more[b], dgram_eop[b], dgram_sop[b],
                    dgram_bytes[b], dgram_offset[b], dgram_key[b], dgram_data[b]}),
-      .dgram_credit(dgram_credit[b]),
+      .advertised(advertised[b]),
       .arrived(arrived[b]),
-      .head(head[b]),
-      .pop(pop[b])
+      .beat(pin_beat[b])
     );
   end
 
-  // Chain flow control
-  // The chain moves as one while the skid register at the east end is empty.
-  logic advance;
-  logic skid_full;
+  // Count advertised beats not yet granted, per bank
+  // A pulse registered in this cycle counts at once, and so does a pop.
+  logic [ADVERTISED_W-1:0] waiting [BANKS];
+  logic [ADVERTISED_W-1:0] waiting_next [BANKS];
+  logic [BANKS-1:0]        has_waiting;
+  logic [ROOM_W-1:0]       room;
+  logic [ROOM_W-1:0]       room_next;
+  logic                    has_room;
+  logic [BANKS-1:0]        candidate;
+  logic                    room_ok;
 
-  assign advance = ~skid_full;
+  assign candidate = has_waiting | advertised;
+  assign room_ok = has_room | egress_beat;
 
-  // Round-robin grant among channels with beats not yet granted
-  logic [AVAIL_W-1:0] available [BANKS];
-  logic [BANKS-1:0]   candidate;
-  logic [WAY_W-1:0]   last_grant;
-  logic [WAY_W-1:0]   grant;
-  logic               grant_found;
-  logic [BANKS-1:0]   granted;
+  // Grant one beat a cycle, round robin after the bank granted last
+  logic [WAY_W-1:0] last_grant;
+  logic [WAY_W-1:0] grant;
+  logic             grant_found;
+  logic             grant_valid;
+  logic [BANKS-1:0] granted;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      candidate[b] = (available[b] != '0) | arrived[b];
-    end
     grant = last_grant;
     grant_found = 1'b0;
     for (int i = 1; i <= BANKS; i++) begin
@@ -87,162 +97,163 @@ module hvar_fru_merge import fru_pkg::*; (
         grant_found = 1'b1;
       end
     end
+    grant_valid = grant_found & room_ok;
     for (int b = 0; b < BANKS; b++) begin
-      granted[b] = advance & grant_found & (grant == WAY_W'(b));
+      granted[b] = grant_valid & (grant == WAY_W'(b));
     end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      waiting_next[b] = waiting[b] + ADVERTISED_W'(advertised[b]) - ADVERTISED_W'(granted[b]);
+    end
+    room_next = room + ROOM_W'(egress_beat) - ROOM_W'(grant_valid);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= WAY_W'(BANKS - 1);
+      room <= ROOM_W'(EGRESS_ENTRIES);
+      has_room <= 1'b1;
+      has_waiting <= '0;
       for (int b = 0; b < BANKS; b++) begin
-        available[b] <= '0;
+        waiting[b] <= '0;
       end
     end else begin
-      if (advance && grant_found) begin
+      if (grant_valid) begin
         last_grant <= grant;
       end
+      room <= room_next;
+      has_room <= (room_next != '0);
       for (int b = 0; b < BANKS; b++) begin
-        available[b] <= available[b] + AVAIL_W'(arrived[b]) - AVAIL_W'(granted[b]);
+        waiting[b] <= waiting_next[b];
+        has_waiting[b] <= (waiting_next[b] != '0);
       end
     end
   end
 
-  // Slot entering each stage: taken, reserved for a channel, or empty
-  logic [BANKS-1:0]  slot_busy;
-  logic [BANKS-1:0]  slot_full;
-  logic [WAY_W-1:0]  slot_grant [BANKS];
-  logic [BEAT_W-1:0] slot_beat [BANKS];
-  logic [BANKS-1:0]  insert;
+  // Grant flops, one at each bank's pins
+  // Banks 0 and 1 join the chain at its first stage, bank k > 1 one stage
+  // further east each, so the grant to bank k > 1 is held k - 1 more cycles.
+  // Every beat granted in one cycle then meets the slot of that cycle, which
+  // no other grant can hold.
+  for (genvar b = 0; b < BANKS; b++) begin : g_grant
+    localparam int DELAY = (b > 1) ? b : 1;
 
-  logic [STAGES-1:0] stage_busy;
-  logic [STAGES-1:0] stage_full;
-  logic [WAY_W-1:0]  stage_grant [STAGES];
-  logic [BEAT_W-1:0] stage_beat [STAGES];
+    logic [DELAY-1:0] grant_q;
 
-  always_comb begin
-    slot_busy[0] = grant_found;
-    slot_full[0] = 1'b0;
-    slot_grant[0] = grant;
-    slot_beat[0] = head[0];
-    for (int k = 1; k < BANKS; k++) begin
-      slot_busy[k] = stage_busy[k-1];
-      slot_full[k] = stage_full[k-1];
-      slot_grant[k] = stage_grant[k-1];
-      slot_beat[k] = stage_beat[k-1];
-    end
-    for (int k = 0; k < BANKS; k++) begin
-      insert[k] = slot_busy[k] & ~slot_full[k] & (slot_grant[k] == WAY_W'(k));
-      pop[k] = advance & insert[k];
-    end
-  end
-
-  // Chain stages under banks 0 to 2
-  for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    logic              beat_clk;
-    logic [BEAT_W-1:0] beat_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_busy[k] <= 1'b0;
-        stage_full[k] <= 1'b0;
-        stage_grant[k] <= '0;
-      end else if (advance) begin
-        stage_busy[k] <= slot_busy[k];
-        stage_full[k] <= slot_full[k] | insert[k];
-        stage_grant[k] <= slot_grant[k];
+    if (DELAY == 1) begin : g_direct
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          grant_q <= '0;
+        end else begin
+          grant_q <= granted[b];
+        end
+      end
+    end else begin : g_delayed
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          grant_q <= '0;
+        end else begin
+          grant_q <= {grant_q[DELAY-2:0], granted[b]};
+        end
       end
     end
 
-    fru_clock_gate u_beat_gate (
-      .clk(clk),
-      .enable((advance & (slot_full[k] | insert[k])) | ~rst_n),
-      .scan_en(scan_en),
-      .gated_clk(beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      beat_q <= insert[k] ? head[k] : slot_beat[k];
-    end
-
-    assign stage_beat[k] = beat_q;
+    assign dgram_grant[b] = grant_q[DELAY-1];
   end
 
-  // Last stage under bank 3, into the egress register
+  // Merge chain
+  // Bank 0's pin register is the chain's first link. Under bank k (k >= 1) a
+  // join takes bank k's beat in place of the empty slot from the west, and
+  // link k registers it. The egress FIFO takes the last join.
+  logic [BANKS-2:0]  link_valid;
+  logic [SLOT_W-1:0] link_slot [BANKS-1];
   logic              last_valid;
-  logic [BEAT_W-1:0] last_beat;
-  logic [WAY_W-1:0]  last_channel;
+  logic [SLOT_W-1:0] last_slot;
 
-  assign last_valid = advance & (slot_full[BANKS-1] | insert[BANKS-1]);
-  assign last_beat = insert[BANKS-1] ? head[BANKS-1] : slot_beat[BANKS-1];
-  assign last_channel = slot_grant[BANKS-1];
+  assign link_valid[0] = arrived[0];
+  assign link_slot[0] = {WAY_W'(0), pin_beat[0]};
 
-  // Skid register
-  // It takes the beat that arrives in the cycle out_ready falls, because the
-  // chain stops one cycle later.
-  logic              out_free;
-  logic              skid_load;
-  logic              skid_clk;
-  logic [BEAT_W-1:0] skid_beat;
-  logic [WAY_W-1:0]  skid_channel;
+  for (genvar k = 1; k < BANKS; k++) begin : g_join
+    logic              join_valid;
+    logic [SLOT_W-1:0] join_slot;
 
-  assign out_free = ~out_valid | out_ready;
-  assign skid_load = last_valid & ~out_free;
+    assign join_valid = arrived[k] | link_valid[k-1];
+    assign join_slot = arrived[k] ? {WAY_W'(k), pin_beat[k]} : link_slot[k-1];
 
-  fru_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load | ~rst_n),
-    .scan_en(scan_en),
-    .gated_clk(skid_clk)
-  );
+    if (k < BANKS - 1) begin : g_link
+      logic              link_clk;
+      logic [SLOT_W-1:0] held;
 
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= last_beat;
-    skid_channel <= last_channel;
-  end
+      fru_clock_gate u_gate (
+        .clk(clk),
+        .enable(join_valid | ~rst_n),
+        .scan_en(scan_en),
+        .gated_clk(link_clk)
+      );
 
-  // Egress register
-  logic out_load;
-  logic out_clk;
+      always_ff @(posedge link_clk) begin
+        held <= join_slot;
+      end
 
-  assign out_load = out_free & (skid_full | last_valid);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          link_valid[k] <= 1'b0;
+        end else begin
+          link_valid[k] <= join_valid;
+        end
+      end
 
-  fru_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_load | ~rst_n),
-    .scan_en(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (skid_full) begin
-      out_channel <= skid_channel;
-      {out_evasion, out_slow, out_more, out_eop, out_sop, out_bytes, out_offset, out_key, out_data} <= skid_beat;
-    end else begin
-      out_channel <= last_channel;
-      {out_evasion, out_slow, out_more, out_eop, out_sop, out_bytes, out_offset, out_key, out_data} <= last_beat;
+      assign link_slot[k] = held;
+    end else begin : g_last
+      assign last_valid = join_valid;
+      assign last_slot = join_slot;
     end
   end
 
+  // Check that a granted beat always finds its slot empty
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 1; k < BANKS; k++) begin
+        assert (!(arrived[k] && link_valid[k-1]));
+      end
+    end
+  end
+
+  // Egress FIFO at the east end
+  logic [SLOT_W-1:0] out_slot;
+
+  hvar_fru_egress #(.ENTRIES(EGRESS_ENTRIES), .WIDTH(SLOT_W)) u_egress (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write_valid(last_valid),
+    .write_data(last_slot),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_slot)
+  );
+
+  assign {out_channel, out_evasion, out_slow, out_more, out_eop, out_sop, out_bytes, out_offset, out_key,
+          out_data} = out_slot;
+
+  // Report each beat taken, for the room count and the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_full <= 1'b0;
-      out_valid <= 1'b0;
       egress_beat <= 1'b0;
       egress_evasion <= 1'b0;
     end else begin
-      skid_full <= (skid_full | skid_load) & ~out_free;
-      out_valid <= out_load | (out_valid & ~out_ready);
       egress_beat <= out_valid & out_ready;
       egress_evasion <= out_valid & out_ready & out_eop & out_evasion;
     end
   end
 
-  // Check that a reserved slot always finds its beat
+  // Check that the count of advertised beats never overflows
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        assert (!(slot_busy[b] && !slot_full[b] && slot_grant[b] < WAY_W'(b)));
+        assert (!(waiting[b] == '1 && advertised[b] && !granted[b]));
       end
     end
   end

@@ -1,7 +1,7 @@
 // Result queue and steer
 
 module hvar_fru_steer import fru_pkg::*; #(
-  parameter int LINE_W = 551
+  parameter int LINE_W = 552
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -27,23 +27,24 @@ module hvar_fru_steer import fru_pkg::*; #(
 
   input  logic [BANKS-1:0]     cmd_credit,
   output logic [BANKS-1:0]     cmd_valid,
-  output logic [1:0]           cmd_kind [BANKS],
-  output logic [SET_W-1:0]     cmd_set [BANKS],
-  output logic [BANKS-1:0]     cmd_generation,
-  output logic [BANKS-1:0]     cmd_new,
-  output logic [BANKS-1:0]     cmd_slow,
-  output logic [2:0]           cmd_policy [BANKS],
-  output logic [12:0]          cmd_frag_offset [BANKS],
-  output logic [15:0]          cmd_frag_length [BANKS],
-  output logic [BANKS-1:0]     cmd_total_known,
-  output logic [11:0]          cmd_total_length [BANKS],
-  output logic [12:0]          cmd_beat_granule [BANKS],
-  output logic [BANKS-1:0]     cmd_first,
-  output logic [BANKS-1:0]     cmd_last,
-  output logic [7:0]           cmd_mask [BANKS],
-  output logic [DATA_W-1:0]    cmd_data [BANKS],
-  output logic [KEY_W-1:0]     cmd_key [BANKS],
-  output logic [3:0]           cmd_alert [BANKS]
+  output logic [1:0]           cmd_kind,
+  output logic [SET_W-1:0]     cmd_set,
+  output logic                 cmd_generation,
+  output logic                 cmd_new,
+  output logic                 cmd_slow,
+  output logic [2:0]           cmd_policy,
+  output logic [12:0]          cmd_frag_offset,
+  output logic [15:0]          cmd_frag_length,
+  output logic                 cmd_more,
+  output logic                 cmd_total_known,
+  output logic [11:0]          cmd_total_length,
+  output logic [12:0]          cmd_beat_granule,
+  output logic                 cmd_first,
+  output logic                 cmd_last,
+  output logic [7:0]           cmd_mask,
+  output logic [DATA_W-1:0]    cmd_data,
+  output logic [KEY_W-1:0]     cmd_key,
+  output logic [3:0]           cmd_alert
 );
 
   localparam int RESULT_W = 2 + CONTEXT_W + 1 + 1 + 1 + 3 + 1 + 12 + KEY_W + 4;
@@ -192,8 +193,9 @@ module hvar_fru_steer import fru_pkg::*; #(
   logic              beat_first;
   logic              beat_last;
   logic [15:0]       beat_length;
+  logic              beat_more;
 
-  assign {beat_length, beat_last, beat_first, beat_granule, beat_mask, beat_data} = head_entry;
+  assign {beat_more, beat_length, beat_last, beat_first, beat_granule, beat_mask, beat_data} = head_entry;
 
   // Command credits per bank
   logic [CMD_COUNT_W-1:0] bank_credits [BANKS];
@@ -211,6 +213,7 @@ module hvar_fru_steer import fru_pkg::*; #(
   logic        open_q;
   logic [12:0] start_q;
   logic [15:0] length_q;
+  logic        more_q;
   logic [12:0] next_granule_q;
   logic        is_release;
   logic        close_needed;
@@ -246,6 +249,7 @@ module hvar_fru_steer import fru_pkg::*; #(
       open_q <= 1'b0;
       start_q <= '0;
       length_q <= '0;
+      more_q <= 1'b0;
       next_granule_q <= '0;
       has_credit <= '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -264,6 +268,7 @@ module hvar_fru_steer import fru_pkg::*; #(
         if (beat_first) begin
           start_q <= beat_granule;
           length_q <= beat_length;
+          more_q <= beat_more;
         end
       end
     end
@@ -276,92 +281,56 @@ module hvar_fru_steer import fru_pkg::*; #(
   assign frag_offset = (issue_beat & beat_first) ? beat_granule : start_q;
   assign kind = is_release ? CMD_RELEASE : ((res_kind == RESULT_PASS) ? CMD_PASS : CMD_BEAT);
 
-  // Command registers, one set per bank, each placed at its bank's pins
-  for (genvar b = 0; b < BANKS; b++) begin : g_command
-    logic selected;
-    logic command_clk;
-    logic data_clk;
+  // Command bus, one register set for all banks
+  // The fields load only when a command is sent and the data only for a beat,
+  // each behind its own clock gate. cmd_valid is the one-hot bank select.
+  logic command_clk;
+  logic data_clk;
 
-    assign selected = (bank == WAY_W'(b));
+  fru_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(issue | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(command_clk)
+  );
 
-    fru_clock_gate u_command_gate (
-      .clk(clk),
-      .enable((issue & selected) | ~rst_n),
-      .scan_en(scan_en),
-      .gated_clk(command_clk)
-    );
+  fru_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(issue_beat | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
 
-    fru_clock_gate u_data_gate (
-      .clk(clk),
-      .enable((issue_beat & selected) | ~rst_n),
-      .scan_en(scan_en),
-      .gated_clk(data_clk)
-    );
+  always_ff @(posedge command_clk) begin
+    cmd_kind <= kind;
+    cmd_set <= res_context[SET_W-1:0];
+    cmd_generation <= res_generation;
+    cmd_new <= res_new & issue_beat & beat_first;
+    cmd_slow <= res_slow;
+    cmd_policy <= res_policy;
+    cmd_frag_offset <= frag_offset;
+    cmd_frag_length <= issue_close ? length_q : beat_length;
+    cmd_more <= issue_close ? more_q : beat_more;
+    cmd_total_known <= res_total_known;
+    cmd_total_length <= res_total_length;
+    cmd_beat_granule <= issue_close ? next_granule_q : beat_granule;
+    cmd_first <= issue_beat & beat_first;
+    cmd_last <= issue_close | (issue_beat & beat_last);
+    cmd_mask <= issue_beat ? beat_mask : 8'h00;
+    cmd_key <= res_key;
+    cmd_alert <= res_alert;
+  end
 
-    logic [1:0]        kind_q;
-    logic [SET_W-1:0]  set_q;
-    logic              generation_q;
-    logic              new_q;
-    logic              slow_q;
-    logic [2:0]        policy_q;
-    logic [12:0]       frag_offset_q;
-    logic [15:0]       frag_length_q;
-    logic              total_known_q;
-    logic [11:0]       total_length_q;
-    logic [12:0]       beat_granule_q;
-    logic              first_q;
-    logic              last_q;
-    logic [7:0]        mask_q;
-    logic [KEY_W-1:0]  key_q;
-    logic [3:0]        alert_q;
-    logic [DATA_W-1:0] data_q;
+  always_ff @(posedge data_clk) begin
+    cmd_data <= beat_data;
+  end
 
-    always_ff @(posedge command_clk) begin
-      kind_q <= kind;
-      set_q <= res_context[SET_W-1:0];
-      generation_q <= res_generation;
-      new_q <= res_new & issue_beat & beat_first;
-      slow_q <= res_slow;
-      policy_q <= res_policy;
-      frag_offset_q <= frag_offset;
-      frag_length_q <= issue_close ? length_q : beat_length;
-      total_known_q <= res_total_known;
-      total_length_q <= res_total_length;
-      beat_granule_q <= issue_close ? next_granule_q : beat_granule;
-      first_q <= issue_beat & beat_first;
-      last_q <= issue_close | (issue_beat & beat_last);
-      mask_q <= issue_beat ? beat_mask : 8'h00;
-      key_q <= res_key;
-      alert_q <= res_alert;
-    end
-
-    always_ff @(posedge data_clk) begin
-      data_q <= beat_data;
-    end
-
-    assign cmd_kind[b] = kind_q;
-    assign cmd_set[b] = set_q;
-    assign cmd_generation[b] = generation_q;
-    assign cmd_new[b] = new_q;
-    assign cmd_slow[b] = slow_q;
-    assign cmd_policy[b] = policy_q;
-    assign cmd_frag_offset[b] = frag_offset_q;
-    assign cmd_frag_length[b] = frag_length_q;
-    assign cmd_total_known[b] = total_known_q;
-    assign cmd_total_length[b] = total_length_q;
-    assign cmd_beat_granule[b] = beat_granule_q;
-    assign cmd_first[b] = first_q;
-    assign cmd_last[b] = last_q;
-    assign cmd_mask[b] = mask_q;
-    assign cmd_key[b] = key_q;
-    assign cmd_alert[b] = alert_q;
-    assign cmd_data[b] = data_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cmd_valid[b] <= 1'b0;
-      end else begin
-        cmd_valid[b] <= issue & selected;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        cmd_valid[b] <= issue & (bank == WAY_W'(b));
       end
     end
   end

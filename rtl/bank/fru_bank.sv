@@ -1,0 +1,901 @@
+// Bank partition
+
+module fru_bank
+  import fru_pkg::*;
+  import fru_bank_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [PARTITION_CHAINS-1:0] scan_in,
+  output logic [PARTITION_CHAINS-1:0] scan_out,
+
+  // Commands from the steer stage
+  input  logic                        cmd_valid,
+  input  logic [1:0]                  cmd_kind,
+  input  logic [SET_W-1:0]            cmd_set,
+  input  logic                        cmd_generation,
+  input  logic                        cmd_new,
+  input  logic                        cmd_slow,
+  input  logic [2:0]                  cmd_policy,
+  input  logic [OFFSET_W-1:0]         cmd_frag_offset,
+  input  logic [LENGTH_W-1:0]         cmd_frag_length,
+  input  logic                        cmd_more,
+  input  logic                        cmd_total_known,
+  input  logic [11:0]                 cmd_total_length,
+  input  logic [OFFSET_W-1:0]         cmd_beat_granule,
+  input  logic                        cmd_first,
+  input  logic                        cmd_last,
+  input  logic [7:0]                  cmd_mask,
+  input  logic [DATA_W-1:0]           cmd_data,
+  input  logic [KEY_W-1:0]            cmd_key,
+  input  logic [3:0]                  cmd_alert,
+  output logic                        cmd_credit,
+
+  // Beats to the merge
+  output logic                        dgram_ready,
+  input  logic                        dgram_grant,
+  output logic                        dgram_valid,
+  output logic [DATA_W-1:0]           dgram_data,
+  output logic [KEY_W-1:0]            dgram_key,
+  output logic [15:0]                 dgram_offset,
+  output logic [6:0]                  dgram_bytes,
+  output logic                        dgram_sop,
+  output logic                        dgram_eop,
+  output logic                        dgram_more,
+  output logic                        dgram_slow,
+  output logic                        dgram_evasion,
+
+  // Verdicts and alerts
+  output logic                        verdict_valid,
+  output logic                        verdict_overlap,
+  output logic                        verdict_keep_new,
+  output logic                        verdict_alert_valid,
+  output logic [63:0]                 verdict_alert_data,
+
+  // Release reports
+  output logic                        event_valid,
+  output logic [SET_W-1:0]            event_set,
+  input  logic                        event_credit,
+
+  // Statistics
+  output logic [8:0]                  stat_free_pages,
+  output logic [3:0]                  stat_verdict_latency_max,
+  output logic                        stat_overlap,
+  output logic                        stat_stale,
+  output logic                        stat_completed,
+  output logic                        stat_slow
+);
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // Reset, registered once more before fan-out
+  logic reset_n_q;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  assign reset = !reset_n_q;
+
+  // Input registers
+  logic                cmd_valid_q;
+  logic [1:0]          cmd_kind_q;
+  logic [SET_W-1:0]    cmd_set_q;
+  logic                cmd_generation_q;
+  logic                cmd_new_q;
+  logic                cmd_slow_q;
+  logic [2:0]          cmd_policy_q;
+  logic [OFFSET_W-1:0] cmd_frag_offset_q;
+  logic [LENGTH_W-1:0] cmd_frag_length_q;
+  logic                cmd_more_q;
+  logic                cmd_total_known_q;
+  logic [11:0]         cmd_total_length_q;
+  logic [OFFSET_W-1:0] cmd_beat_granule_q;
+  logic                cmd_first_q;
+  logic                cmd_last_q;
+  logic [7:0]          cmd_mask_q;
+  logic [DATA_W-1:0]   cmd_data_q;
+  logic [KEY_W-1:0]    cmd_key_q;
+  logic [3:0]          cmd_alert_q;
+  logic                dgram_grant_q;
+  logic                event_credit_q;
+
+  always_ff @(posedge clk) begin
+    cmd_valid_q <= cmd_valid;
+    cmd_kind_q <= cmd_kind;
+    cmd_set_q <= cmd_set;
+    cmd_generation_q <= cmd_generation;
+    cmd_new_q <= cmd_new;
+    cmd_slow_q <= cmd_slow;
+    cmd_policy_q <= cmd_policy;
+    cmd_frag_offset_q <= cmd_frag_offset;
+    cmd_frag_length_q <= cmd_frag_length;
+    cmd_more_q <= cmd_more;
+    cmd_total_known_q <= cmd_total_known;
+    cmd_total_length_q <= cmd_total_length;
+    cmd_beat_granule_q <= cmd_beat_granule;
+    cmd_first_q <= cmd_first;
+    cmd_last_q <= cmd_last;
+    cmd_mask_q <= cmd_mask;
+    cmd_data_q <= cmd_data;
+    cmd_key_q <= cmd_key;
+    cmd_alert_q <= cmd_alert;
+    dgram_grant_q <= dgram_grant;
+    event_credit_q <= event_credit;
+  end
+
+  // Command queue
+  // The queue holds CREDITS entries that wait for the coverage stage and
+  // QUEUE_ENTRIES - CREDITS more that passed it and wait for the pool stage.
+  localparam int INDEX_W = $clog2(QUEUE_ENTRIES);
+  localparam int LOOK = 7;
+
+  typedef struct packed {
+    logic [1:0]          kind;
+    logic [SET_W-1:0]    set;
+    logic                generation;
+    logic                is_new;
+    logic                slow;
+    logic [2:0]          policy;
+    logic [OFFSET_W-1:0] frag_offset;
+    logic [LENGTH_W-1:0] frag_length;
+    logic                more;
+    logic                total_known;
+    logic [11:0]         total_length;
+    logic [OFFSET_W-1:0] beat_granule;
+    logic                first;
+    logic                last;
+    logic [7:0]          mask;
+    logic [3:0]          alert;
+    logic [4:0]          stamp;
+  } control_t;
+
+  control_t          queue_control [QUEUE_ENTRIES];
+  logic [KEY_W-1:0]  queue_key [QUEUE_ENTRIES];
+  logic [DATA_W-1:0] queue_data [QUEUE_ENTRIES];
+  side_t             queue_side [QUEUE_ENTRIES];
+
+  logic [INDEX_W-1:0] write_index;
+  logic [INDEX_W-1:0] cover_index;
+  logic [INDEX_W-1:0] pool_index;
+  logic [INDEX_W:0]   uncovered;
+  logic [INDEX_W:0]   covered;
+  logic [INDEX_W:0]   occupied;
+  logic [4:0]         cycle;
+
+  logic  cover_taken;
+  logic  pool_taken;
+  side_t cover_side;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_index <= '0;
+      cover_index <= '0;
+      pool_index <= '0;
+      uncovered <= '0;
+      covered <= '0;
+      occupied <= '0;
+      cycle <= 5'd0;
+    end else begin
+      cycle <= cycle + 5'd1;
+      if (cmd_valid_q) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (cover_taken) begin
+        cover_index <= cover_index + 1'b1;
+      end
+      if (pool_taken) begin
+        pool_index <= pool_index + 1'b1;
+      end
+      uncovered <= uncovered + (INDEX_W + 1)'(cmd_valid_q) - (INDEX_W + 1)'(cover_taken);
+      covered <= covered + (INDEX_W + 1)'(cover_taken) - (INDEX_W + 1)'(pool_taken);
+      occupied <= occupied + (INDEX_W + 1)'(cmd_valid_q) - (INDEX_W + 1)'(pool_taken);
+    end
+  end
+
+  control_t arriving;
+
+  always_comb begin
+    arriving = '{
+      kind: cmd_kind_q,
+      set: cmd_set_q,
+      generation: cmd_generation_q,
+      is_new: cmd_new_q,
+      slow: cmd_slow_q,
+      policy: cmd_policy_q,
+      frag_offset: cmd_frag_offset_q,
+      frag_length: cmd_frag_length_q,
+      more: cmd_more_q,
+      total_known: cmd_total_known_q,
+      total_length: cmd_total_length_q,
+      beat_granule: cmd_beat_granule_q,
+      first: cmd_first_q,
+      last: cmd_last_q,
+      mask: cmd_mask_q,
+      alert: cmd_alert_q,
+      stamp: cycle
+    };
+  end
+
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_queue
+    logic entry_clock;
+
+    fru_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((cmd_valid_q && write_index == INDEX_W'(e)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    control_t          control;
+    logic [KEY_W-1:0]  key;
+    logic [DATA_W-1:0] data;
+
+    always_ff @(posedge entry_clock) begin
+      control <= arriving;
+      key <= cmd_key_q;
+      data <= cmd_data_q;
+    end
+
+    assign queue_control[e] = control;
+    assign queue_key[e] = key;
+    assign queue_data[e] = data;
+
+    always_ff @(posedge clk) begin
+      if (cover_taken && cover_index == INDEX_W'(e)) begin
+        queue_side[e] <= cover_side;
+      end
+    end
+  end
+
+  // Entries from the coverage pointer on, as they stand after this cycle
+  control_t         look_control [LOOK];
+  logic [31:0]      look_key [LOOK];
+
+  always_comb begin
+    for (int m = 0; m < LOOK; m++) begin
+      logic [INDEX_W-1:0] index;
+      index = cover_index + INDEX_W'(m);
+      look_control[m] = queue_control[index];
+      look_key[m] = queue_key[index][31:0];
+      if (cmd_valid_q && write_index == index) begin
+        look_control[m] = arriving;
+        look_key[m] = cmd_key_q[31:0];
+      end
+    end
+  end
+
+  // Register the command at the coverage pointer and the ones behind it
+  // The stage then starts from flops: the pointer and its select are out of
+  // its path, and only the choice between two neighbours waits for the take.
+  typedef struct packed {
+    logic [1:0]          kind;
+    logic [SET_W-1:0]    set;
+    logic                generation;
+    logic                is_new;
+    logic                slow;
+    logic [2:0]          policy;
+    logic [OFFSET_W-1:0] frag_offset;
+    logic [LENGTH_W-1:0] frag_length;
+    logic                total_known;
+    logic [11:0]         total_length;
+    logic [OFFSET_W-1:0] beat_granule;
+    logic                first;
+    logic                last;
+    logic [7:0]          mask;
+    logic [3:0]          alert;
+    logic [4:0]          stamp;
+  } cover_t;
+
+  logic [INDEX_W:0] uncovered_next;
+  control_t         cover_next;
+  control_t         behind [5];
+  cover_t           cover_entry;
+  logic [31:0]      cover_key;
+  logic             cover_valid;
+  logic [4:0]       ahead_valid;
+  logic [1:0]       ahead_kind [5];
+  logic [5:0]       ahead_set [5];
+  logic             ahead_generation [5];
+  logic             ahead_new [5];
+  logic             ahead_slow [5];
+
+  assign uncovered_next = uncovered + (INDEX_W + 1)'(cmd_valid_q) - (INDEX_W + 1)'(cover_taken);
+
+  always_comb begin
+    cover_next = cover_taken ? look_control[1] : look_control[0];
+    for (int m = 0; m < 5; m++) begin
+      behind[m] = cover_taken ? look_control[m + 2] : look_control[m + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cover_valid <= 1'b0;
+      ahead_valid <= '0;
+    end else begin
+      cover_valid <= uncovered_next != '0;
+      for (int m = 0; m < 5; m++) begin
+        ahead_valid[m] <= uncovered_next > (INDEX_W + 1)'(m + 1);
+      end
+    end
+    cover_entry <= '{
+      kind: cover_next.kind,
+      set: cover_next.set,
+      generation: cover_next.generation,
+      is_new: cover_next.is_new,
+      slow: cover_next.slow,
+      policy: cover_next.policy,
+      frag_offset: cover_next.frag_offset,
+      frag_length: cover_next.frag_length,
+      total_known: cover_next.total_known,
+      total_length: cover_next.total_length,
+      beat_granule: cover_next.beat_granule,
+      first: cover_next.first,
+      last: cover_next.last,
+      mask: cover_next.mask,
+      alert: cover_next.alert,
+      stamp: cover_next.stamp
+    };
+    cover_key <= cover_taken ? look_key[1] : look_key[0];
+    for (int m = 0; m < 5; m++) begin
+      ahead_kind[m] <= behind[m].kind;
+      ahead_set[m] <= behind[m].set;
+      ahead_generation[m] <= behind[m].generation;
+      ahead_new[m] <= behind[m].is_new && behind[m].first;
+      ahead_slow[m] <= behind[m].slow;
+    end
+  end
+
+  // Register the command at the pool pointer
+  // Its coverage result is taken from the queue one cycle after the coverage
+  // stage wrote it, so the pool stage starts a beat two cycles after its
+  // verdict. Data and key stay in the queue behind a registered one-hot select.
+  logic [INDEX_W:0]       ready_after;
+  // Fields of the pool stage and the job it starts
+  typedef struct packed {
+    logic [1:0]          kind;
+    logic [SET_W-1:0]    set;
+    logic                generation;
+    logic [2:0]          policy;
+    logic [OFFSET_W-1:0] frag_offset;
+    logic [LENGTH_W-1:0] frag_length;
+    logic                more;
+    logic                total_known;
+    logic [11:0]         total_length;
+    logic [OFFSET_W-1:0] beat_granule;
+    logic                first;
+    logic                last;
+    logic [7:0]          mask;
+  } head_t;
+
+  head_t                  head_entry;
+  control_t               head_control;
+
+  assign head_control = pool_taken ? queue_control[pool_index + 1'b1] : queue_control[pool_index];
+  side_t                  head_side;
+  logic                   head_valid;
+  logic [QUEUE_ENTRIES-1:0] head_select;
+  logic [KEY_W-1:0]       head_key;
+  logic [DATA_W-1:0]      head_data;
+
+  assign ready_after = covered - (INDEX_W + 1)'(pool_taken);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head_select <= '0;
+    end else begin
+      head_valid <= ready_after != '0;
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        head_select[e] <= (pool_taken ? pool_index + 1'b1 : pool_index) == INDEX_W'(e);
+      end
+    end
+    head_entry <= '{
+      kind: head_control.kind,
+      set: head_control.set,
+      generation: head_control.generation,
+      policy: head_control.policy,
+      frag_offset: head_control.frag_offset,
+      frag_length: head_control.frag_length,
+      more: head_control.more,
+      total_known: head_control.total_known,
+      total_length: head_control.total_length,
+      beat_granule: head_control.beat_granule,
+      first: head_control.first,
+      last: head_control.last,
+      mask: head_control.mask
+    };
+    head_side <= pool_taken ? queue_side[pool_index + 1'b1] : queue_side[pool_index];
+  end
+
+  always_comb begin
+    head_key = '0;
+    head_data = '0;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      if (head_select[e]) begin
+        head_key = head_key | queue_key[e];
+        head_data = head_data | queue_data[e];
+      end
+    end
+  end
+
+  // Return a credit while the queue has a place that no credit holds
+  // Credits follow the coverage stage while fewer than two covered entries
+  // wait for the pool stage, and the pool stage otherwise; the first six
+  // follow reset.
+  logic [INDEX_W:0] promised;
+  logic             credit_send;
+
+  assign credit_send = occupied + promised < (INDEX_W + 1)'(QUEUE_ENTRIES) && promised < (INDEX_W + 1)'(CREDITS);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      promised <= '0;
+      cmd_credit <= 1'b0;
+    end else begin
+      cmd_credit <= credit_send;
+      promised <= promised + (INDEX_W + 1)'(credit_send) - (INDEX_W + 1)'(cmd_valid_q);
+    end
+  end
+  // Coverage stage
+  logic         verdict_fire;
+  logic         verdict_overlap_next;
+  logic         verdict_keep_new_next;
+  logic         verdict_cached;
+  logic [2:0]   alert_room;
+  logic         alert_command_valid;
+  logic [3:0]   alert_command_type;
+  logic         alert_no_room_valid;
+  logic [7:0]   ready_page0;
+  logic [7:0]   ready_page1;
+  logic [2:0]   ready_count;
+  logic [8:0]   free_count;
+  logic [1:0]   take_count;
+  logic [SLOT_W-1:0]   job_slot;
+  logic [255:0] job_coverage;
+  logic [255:0] job_pages;
+  logic         job_end;
+  logic         job_end_release;
+  logic [5:0]   job_end_set;
+  logic         evasion_valid;
+  logic [5:0]   evasion_set;
+  logic [5:0]   query_set;
+  logic         query_evasion;
+  logic [5:0]   job_query_set;
+  logic         job_query_evasion;
+  logic         overlap_pulse;
+  logic         stale_pulse;
+
+  logic         row_ram_ce;
+  logic         row_ram_we;
+  logic [5:0]   row_ram_addr;
+  logic [255:0] coverage_wdata;
+  logic [255:0] pages_wdata;
+  logic [255:0] coverage_rdata;
+  logic [255:0] pages_rdata;
+
+  // Job engine signals
+  logic        job_start;
+  logic [1:0]  job_start_kind;
+  logic        job_start_release;
+  logic        job_start_cached;
+  logic        job_idle;
+  logic        job_holds_egress;
+  logic        job_holds_pages;
+  logic        job_loading;
+  logic        job_ram_request;
+  logic        job_ram_grant;
+  logic [5:0]  job_set;
+  logic [95:0] job_key;
+  logic        job_compare_active;
+  logic        job_push_request;
+  logic        job_push_done;
+  logic        job_read_request;
+  logic [7:0]  job_read_page;
+  logic        job_read_grant;
+  logic [15:0] job_beat_offset;
+  logic [6:0]  job_beat_bytes;
+  logic        job_beat_sop;
+  logic        job_beat_eop;
+  logic        job_beat_more;
+  logic        job_beat_slow;
+  logic [2:0]  job_beat_rotation;
+  logic        job_force_valid;
+  logic [7:0]  job_force_page;
+  logic        job_force_busy;
+  logic        job_drop_valid;
+  logic [7:0]  job_drop_page;
+  logic        event_request;
+  logic        event_grant;
+  logic        completed_pulse;
+  logic        job_slow_pulse;
+
+  fru_bank_rows u_rows (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .entry_valid(cover_valid),
+    .entry_kind(cover_entry.kind),
+    .entry_set(cover_entry.set),
+    .entry_generation(cover_entry.generation),
+    .entry_new(cover_entry.is_new && cover_entry.first),
+    .entry_slow(cover_entry.slow),
+    .entry_policy(cover_entry.policy),
+    .entry_frag_offset(cover_entry.frag_offset),
+    .entry_frag_length(cover_entry.frag_length),
+    .entry_total_known(cover_entry.total_known),
+    .entry_total_last(cover_entry.total_length[11:3]),
+    .entry_beat_granule(cover_entry.beat_granule),
+    .entry_first(cover_entry.first),
+    .entry_last(cover_entry.last),
+    .entry_mask(cover_entry.mask),
+    .entry_alert(cover_entry.alert),
+    .entry_taken(cover_taken),
+    .entry_side(cover_side),
+    .ahead_valid(ahead_valid),
+    .ahead_kind(ahead_kind),
+    .ahead_set(ahead_set),
+    .ahead_generation(ahead_generation),
+    .ahead_new(ahead_new),
+    .ahead_slow(ahead_slow),
+    .verdict_fire(verdict_fire),
+    .verdict_overlap(verdict_overlap_next),
+    .verdict_keep_new(verdict_keep_new_next),
+    .verdict_cached(verdict_cached),
+    .alert_room(alert_room),
+    .alert_command_valid(alert_command_valid),
+    .alert_command_type(alert_command_type),
+    .alert_no_room_valid(alert_no_room_valid),
+    .ready_page0(ready_page0),
+    .ready_page1(ready_page1),
+    .ready_count(ready_count),
+    .free_count(free_count),
+    .take_count(take_count),
+    .job_ram_request(job_ram_request),
+    .job_ram_set(job_set),
+    .job_ram_grant(job_ram_grant),
+    .job_end(job_end),
+    .job_end_release(job_end_release),
+    .job_end_set(job_end_set),
+    .evasion_valid(evasion_valid),
+    .evasion_set(evasion_set),
+    .query_set0(query_set),
+    .query_evasion0(query_evasion),
+    .query_set1(job_query_set),
+    .query_evasion1(job_query_evasion),
+    .stat_overlap(overlap_pulse),
+    .stat_stale(stale_pulse),
+    .ram_ce(row_ram_ce),
+    .ram_we(row_ram_we),
+    .ram_addr(row_ram_addr),
+    .ram_coverage_wdata(coverage_wdata),
+    .ram_pages_wdata(pages_wdata),
+    .ram_coverage_rdata(coverage_rdata),
+    .ram_pages_rdata(pages_rdata)
+  );
+
+  fru_sram_64x256 u_coverage_ram (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(row_ram_ce),
+    .we(row_ram_we),
+    .addr(row_ram_addr),
+    .wdata(coverage_wdata),
+    .rdata(coverage_rdata)
+  );
+
+  fru_sram_64x256 u_page_table_ram (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(row_ram_ce),
+    .we(row_ram_we),
+    .addr(row_ram_addr),
+    .wdata(pages_wdata),
+    .rdata(pages_rdata)
+  );
+
+  // Free pages
+  logic       free_valid;
+  logic [7:0] free_page;
+
+  fru_bank_free_pages u_free_pages (
+    .clk(clk),
+    .reset(reset),
+    .ready_page0(ready_page0),
+    .ready_page1(ready_page1),
+    .ready_count(ready_count),
+    .take_count(take_count),
+    .free_valid(free_valid),
+    .free_page(free_page),
+    .free_count(free_count)
+  );
+
+  // Job engine
+  fru_bank_job u_job (
+    .clk(clk),
+    .reset(reset),
+    .start_valid(job_start),
+    .start_job(job_start_kind),
+    .start_release(job_start_release),
+    .start_set(head_entry.set),
+    .start_slot(head_side.slot),
+    .start_key(head_key),
+    .start_total_known(head_entry.total_known),
+    .start_total_length(head_entry.total_length),
+    .idle(job_idle),
+    .holds_egress(job_holds_egress),
+    .holds_pages(job_holds_pages),
+    .loading(job_loading),
+    .job_set(job_set),
+    .job_slot(job_slot),
+    .job_key(job_key),
+    .compare_active(job_compare_active),
+    .start_cached(job_start_cached),
+    .coverage(job_coverage),
+    .pages(job_pages),
+    .ram_request(job_ram_request),
+    .ram_grant(job_ram_grant),
+    .ram_coverage(coverage_rdata),
+    .ram_pages(pages_rdata),
+    .push_request(job_push_request),
+    .push_done(job_push_done),
+    .read_request(job_read_request),
+    .read_page(job_read_page),
+    .read_grant(job_read_grant),
+    .beat_offset(job_beat_offset),
+    .beat_bytes(job_beat_bytes),
+    .beat_sop(job_beat_sop),
+    .beat_eop(job_beat_eop),
+    .beat_more(job_beat_more),
+    .beat_slow(job_beat_slow),
+    .beat_rotation(job_beat_rotation),
+    .force_valid(job_force_valid),
+    .force_page(job_force_page),
+    .force_busy(job_force_busy),
+    .drop_valid(job_drop_valid),
+    .drop_page(job_drop_page),
+    .free_valid(free_valid),
+    .free_page(free_page),
+    .event_request(event_request),
+    .event_grant(event_grant),
+    .end_valid(job_end),
+    .end_release(job_end_release),
+    .end_set(job_end_set),
+    .completed(completed_pulse),
+    .slow_fragment(job_slow_pulse)
+  );
+
+  // Pool stage
+  logic [61:0] evasion_record;
+  logic         alert_evasion_valid;
+  logic         pool_alert_room;
+  logic [3:0]   pool_ce;
+  logic [3:0]   pool_we;
+  logic [31:0]  pool_addr;
+  logic [511:0] pool_wdata;
+  logic [511:0] pool_rdata;
+  logic         pass_slow_pulse;
+
+  fru_bank_pool u_pool (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .head_valid(head_valid),
+    .head_kind(head_entry.kind),
+    .head_set(head_entry.set),
+    .head_generation(head_entry.generation),
+    .head_policy(head_entry.policy),
+    .head_frag_offset(head_entry.frag_offset),
+    .head_frag_length(head_entry.frag_length),
+    .head_more(head_entry.more),
+    .head_beat_granule(head_entry.beat_granule),
+    .head_first(head_entry.first),
+    .head_last(head_entry.last),
+    .head_mask(head_entry.mask),
+    .head_key(head_key),
+    .head_data(head_data),
+    .head_side(head_side),
+    .head_taken(pool_taken),
+    .job_start(job_start),
+    .job_start_kind(job_start_kind),
+    .job_start_release(job_start_release),
+    .job_start_cached(job_start_cached),
+    .job_idle(job_idle),
+    .job_holds_egress(job_holds_egress),
+    .job_holds_pages(job_holds_pages),
+    .job_loading(job_loading),
+    .job_set(job_set),
+    .job_slot(job_slot),
+    .job_key(job_key),
+    .job_coverage(job_coverage),
+    .job_pages(job_pages),
+    .job_compare_active(job_compare_active),
+    .job_push_request(job_push_request),
+    .job_push_done(job_push_done),
+    .job_read_request(job_read_request),
+    .job_read_page(job_read_page),
+    .job_read_grant(job_read_grant),
+    .job_beat_offset(job_beat_offset),
+    .job_beat_bytes(job_beat_bytes),
+    .job_beat_sop(job_beat_sop),
+    .job_beat_eop(job_beat_eop),
+    .job_beat_more(job_beat_more),
+    .job_beat_slow(job_beat_slow),
+    .job_beat_rotation(job_beat_rotation),
+    .job_force_valid(job_force_valid),
+    .job_force_page(job_force_page),
+    .job_force_busy(job_force_busy),
+    .job_drop_valid(job_drop_valid),
+    .job_drop_page(job_drop_page),
+    .evasion_valid(evasion_valid),
+    .evasion_set(evasion_set),
+    .query_set(query_set),
+    .query_evasion(query_evasion),
+    .job_query_set(job_query_set),
+    .job_query_evasion(job_query_evasion),
+    .alert_room(pool_alert_room),
+    .alert_evasion_valid(alert_evasion_valid),
+    .alert_evasion_record(evasion_record),
+    .pool_ce(pool_ce),
+    .pool_we(pool_we),
+    .pool_addr(pool_addr),
+    .pool_wdata(pool_wdata),
+    .pool_rdata(pool_rdata),
+    .dgram_grant(dgram_grant_q),
+    .dgram_ready(dgram_ready),
+    .dgram_valid(dgram_valid),
+    .dgram_data(dgram_data),
+    .dgram_key(dgram_key),
+    .dgram_offset(dgram_offset),
+    .dgram_bytes(dgram_bytes),
+    .dgram_sop(dgram_sop),
+    .dgram_eop(dgram_eop),
+    .dgram_more(dgram_more),
+    .dgram_slow(dgram_slow),
+    .dgram_evasion(dgram_evasion),
+    .stat_slow(pass_slow_pulse)
+  );
+
+  fru_sram_256x128 u_pool_ram0 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(pool_ce[0]),
+    .we(pool_we[0]),
+    .addr(pool_addr[7:0]),
+    .wdata(pool_wdata[127:0]),
+    .rdata(pool_rdata[127:0])
+  );
+
+  fru_sram_256x128 u_pool_ram1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(pool_ce[1]),
+    .we(pool_we[1]),
+    .addr(pool_addr[15:8]),
+    .wdata(pool_wdata[255:128]),
+    .rdata(pool_rdata[255:128])
+  );
+
+  fru_sram_256x128 u_pool_ram2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(pool_ce[2]),
+    .we(pool_we[2]),
+    .addr(pool_addr[23:16]),
+    .wdata(pool_wdata[383:256]),
+    .rdata(pool_rdata[383:256])
+  );
+
+  fru_sram_256x128 u_pool_ram3 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .ce(pool_ce[3]),
+    .we(pool_we[3]),
+    .addr(pool_addr[31:24]),
+    .wdata(pool_wdata[511:384]),
+    .rdata(pool_rdata[511:384])
+  );
+
+  // Alerts: coverage stage first, then the pool stage's byte differences
+  logic [61:0] command_record;
+  logic [61:0] no_room_record;
+  logic        command_push;
+  logic        no_room_push;
+
+  assign command_push = cover_taken && alert_command_valid;
+  assign no_room_push = cover_taken && alert_no_room_valid;
+  assign command_record = {alert_command_type, cover_entry.set, cover_entry.generation, cover_entry.policy,
+                           cover_entry.frag_offset, 3'b000, cover_key};
+  assign no_room_record = {ALERT_NO_ROOM, cover_entry.set, cover_entry.generation, cover_entry.policy,
+                           cover_entry.frag_offset, 3'b000, cover_key};
+  assign pool_alert_room = alert_room > 3'(command_push) + 3'(no_room_push);
+
+  fru_bank_alerts u_alerts (
+    .clk(clk),
+    .reset(reset),
+    .push0_valid(command_push),
+    .push0_record(command_record),
+    .push1_valid(no_room_push),
+    .push1_record(no_room_record),
+    .push2_valid(alert_evasion_valid),
+    .push2_record(evasion_record),
+    .room(alert_room),
+    .alert_valid(verdict_alert_valid),
+    .alert_data(verdict_alert_data)
+  );
+
+  // Verdict registers and latency from the input register
+  logic [4:0] latency;
+  logic [4:0] verdict_latency;
+  logic       verdict_cached_q;
+
+  assign latency = cycle - cover_entry.stamp + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      verdict_valid <= 1'b0;
+      verdict_overlap <= 1'b0;
+      verdict_keep_new <= 1'b0;
+      verdict_latency <= 5'd0;
+      verdict_cached_q <= 1'b0;
+      stat_verdict_latency_max <= 4'd0;
+    end else begin
+      verdict_valid <= verdict_fire;
+      verdict_overlap <= verdict_fire && verdict_overlap_next;
+      verdict_keep_new <= verdict_fire && verdict_keep_new_next;
+      verdict_latency <= latency;
+      verdict_cached_q <= verdict_cached;
+      if (verdict_valid && {1'b0, stat_verdict_latency_max} < verdict_latency) begin
+        stat_verdict_latency_max <= (verdict_latency > 5'd15) ? 4'd15 : verdict_latency[3:0];
+      end
+    end
+  end
+
+  // A beat of a cached context leaves its verdict within the limit
+  property verdict_in_time;
+    @(posedge clk) disable iff (reset) (verdict_valid && verdict_cached_q) |-> verdict_latency <= 5'(VERDICT_LIMIT);
+  endproperty
+
+  assert property (verdict_in_time);
+
+  // Release reports, sent against credits
+  logic [2:0] event_credits;
+
+  assign event_grant = event_request && event_credits != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_credits <= 3'd0;
+      event_valid <= 1'b0;
+      event_set <= '0;
+    end else begin
+      event_credits <= event_credits + 3'(event_credit_q) - 3'(event_grant);
+      event_valid <= event_grant;
+      if (event_grant) begin
+        event_set <= job_set;
+      end
+    end
+  end
+
+  // Statistics
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stat_free_pages <= 9'd256;
+      stat_overlap <= 1'b0;
+      stat_stale <= 1'b0;
+      stat_completed <= 1'b0;
+      stat_slow <= 1'b0;
+    end else begin
+      stat_free_pages <= free_count;
+      stat_overlap <= overlap_pulse;
+      stat_stale <= stale_pulse;
+      stat_completed <= completed_pulse;
+      stat_slow <= pass_slow_pulse || job_slow_pulse;
+    end
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+// Free-page bitmap
+
+module fru_bank_free_pages (
+  input  logic       clk,
+  input  logic       reset,
+
+  // Pages handed to the coverage stage, oldest first
+  output logic [7:0] ready_page0,
+  output logic [7:0] ready_page1,
+  output logic [2:0] ready_count,
+  input  logic [1:0] take_count,
+
+  // Page returned by a job
+  input  logic       free_valid,
+  input  logic [7:0] free_page,
+
+  output logic [8:0] free_count
+);
+
+  localparam int READY = 4;
+
+  // Each half of the bitmap keeps a flag per group of 16 pages
+  logic [255:0] bitmap;
+  logic [7:0]   group_free [2];
+
+  // Find the lowest free page of each half, group first
+  logic [1:0]  found;
+  logic [7:0]  found_page [2];
+  logic [15:0] found_bits [2];
+  logic [15:0] found_onehot [2];
+  logic [2:0]  found_group [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      found_group[h] = 3'd0;
+      for (int g = 7; g >= 0; g--) begin
+        if (group_free[h][g]) begin
+          found_group[h] = 3'(g);
+        end
+      end
+      found_bits[h] = bitmap[{h[0], found_group[h], 4'b0000} +: 16];
+      found[h] = |found_bits[h];
+      found_page[h] = {h[0], found_group[h], 4'd0};
+      found_onehot[h] = 16'd0;
+      for (int i = 15; i >= 0; i--) begin
+        if (found_bits[h][i]) begin
+          found_page[h] = {h[0], found_group[h], 4'(i)};
+          found_onehot[h] = 16'd1 << i;
+        end
+      end
+    end
+  end
+
+  // Ready queue
+  logic [7:0] ready_page [READY];
+  logic [2:0] count;
+  logic [2:0] kept;
+  logic       push0;
+  logic       push1;
+
+  always_comb begin
+    kept = count - {1'b0, take_count};
+    push0 = found[0] && kept < 3'(READY);
+    push1 = found[1] && (kept + 3'(push0)) < 3'(READY);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= 3'd0;
+    end else begin
+      count <= kept + 3'(push0) + 3'(push1);
+    end
+    for (int i = 0; i < READY; i++) begin
+      if (3'(i) + {1'b0, take_count} < count) begin
+        ready_page[i] <= ready_page[2'(3'(i) + {1'b0, take_count})];
+      end
+    end
+    if (push0) begin
+      ready_page[kept[1:0]] <= found_page[0];
+    end
+    if (push1) begin
+      ready_page[2'(kept + 3'(push0))] <= found_page[1];
+    end
+  end
+
+  // Bitmap and group flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bitmap <= '1;
+      group_free[0] <= 8'hff;
+      group_free[1] <= 8'hff;
+      free_count <= 9'd256;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if ((h == 0 && push0) || (h == 1 && push1)) begin
+          bitmap[found_page[h]] <= 1'b0;
+          group_free[h][found_group[h]] <= |(found_bits[h] & ~found_onehot[h]);
+        end else if (!found[h]) begin
+          group_free[h][found_group[h]] <= 1'b0;
+        end
+      end
+      if (free_valid) begin
+        bitmap[free_page] <= 1'b1;
+        group_free[free_page[7]][free_page[6:4]] <= 1'b1;
+      end
+      free_count <= free_count + 9'(free_valid) - 9'(take_count);
+    end
+  end
+
+  assign ready_page0 = ready_page[0];
+  assign ready_page1 = ready_page[1];
+  assign ready_count = count;
+
+endmodule

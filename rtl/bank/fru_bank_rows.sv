@@ -1,0 +1,810 @@
+// Row cache and coverage stage
+
+module fru_bank_rows
+  import fru_pkg::*;
+  import fru_bank_pkg::*;
+(
+  input  logic           clk,
+  input  logic           reset,
+  input  logic           scan_en,
+
+  // Command at the coverage pointer
+  input  logic           entry_valid,
+  input  logic [1:0]     entry_kind,
+  input  logic [5:0]     entry_set,
+  input  logic           entry_generation,
+  input  logic           entry_new,
+  input  logic           entry_slow,
+  input  logic [2:0]     entry_policy,
+  input  logic [12:0]    entry_frag_offset,
+  input  logic [15:0]    entry_frag_length,
+  input  logic           entry_total_known,
+  input  logic [8:0]     entry_total_last,
+  input  logic [12:0]    entry_beat_granule,
+  input  logic           entry_first,
+  input  logic           entry_last,
+  input  logic [7:0]     entry_mask,
+  input  logic [3:0]     entry_alert,
+  output logic           entry_taken,
+  output side_t          entry_side,
+
+  // Commands queued behind it, nearest first
+  input  logic [4:0]     ahead_valid,
+  input  logic [1:0]     ahead_kind [5],
+  input  logic [5:0]     ahead_set [5],
+  input  logic           ahead_generation [5],
+  input  logic           ahead_new [5],
+  input  logic           ahead_slow [5],
+
+  // Verdict of a beat taken in this cycle
+  output logic           verdict_fire,
+  output logic           verdict_overlap,
+  output logic           verdict_keep_new,
+  output logic           verdict_cached,
+
+  // Alerts raised by the coverage stage
+  input  logic [2:0]     alert_room,
+  output logic           alert_command_valid,
+  output logic [3:0]     alert_command_type,
+  output logic           alert_no_room_valid,
+
+  // Free pages
+  input  logic [7:0]     ready_page0,
+  input  logic [7:0]     ready_page1,
+  input  logic [2:0]     ready_count,
+  input  logic [8:0]     free_count,
+  output logic [1:0]     take_count,
+
+
+  // A readout job reads its row back from the macros
+  input  logic           job_ram_request,
+  input  logic [5:0]     job_ram_set,
+  output logic           job_ram_grant,
+  input  logic           job_end,
+  input  logic           job_end_release,
+  input  logic [5:0]     job_end_set,
+
+  // Evasion flags
+  input  logic           evasion_valid,
+  input  logic [5:0]     evasion_set,
+  input  logic [5:0]     query_set0,
+  output logic           query_evasion0,
+  input  logic [5:0]     query_set1,
+  output logic           query_evasion1,
+
+  output logic           stat_overlap,
+  output logic           stat_stale,
+
+  // Coverage and page-table macros, one row per set
+  output logic           ram_ce,
+  output logic           ram_we,
+  output logic [5:0]     ram_addr,
+  output logic [255:0]   ram_coverage_wdata,
+  output logic [255:0]   ram_pages_wdata,
+  input  logic [255:0]   ram_coverage_rdata,
+  input  logic [255:0]   ram_pages_rdata
+);
+
+  localparam int ROWS = BANK_CACHED_ROWS;
+
+  // Granules at or above a bound, built from two 16-way decodes
+  function automatic logic [255:0] at_least(input logic [8:0] bound);
+    logic [15:0] high_above;
+    logic [15:0] high_equal;
+    logic [15:0] low_at_least;
+    for (int k = 0; k < 16; k++) begin
+      high_above[k] = !bound[8] && 4'(k) > bound[7:4];
+      high_equal[k] = !bound[8] && 4'(k) == bound[7:4];
+      low_at_least[k] = 4'(k) >= bound[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      at_least[i] = high_above[i / 16] || (high_equal[i / 16] && low_at_least[i % 16]);
+    end
+  endfunction
+
+  // Row cache
+  logic [ROWS-1:0] row_valid;
+  logic [ROWS-1:0] row_locked;
+  logic [ROWS-1:0] row_retire;
+  logic [5:0]      row_set [ROWS];
+  logic [255:0]    row_coverage [ROWS];
+  logic [255:0]    row_pages [ROWS];
+  logic [ROWS-1:0] row_pending_valid;
+  logic [ROWS-1:0] row_pending_partner;
+  logic [7:0]      row_pending_granule [ROWS];
+  logic [ROWS-1:0] row_push;
+  logic [ROWS-1:0] row_push_partner;
+  logic [1:0]      row_age [ROWS];
+
+  // Context state per set
+  logic [63:0] set_live;
+  logic [63:0] set_generation;
+  logic [63:0] set_slow;
+  logic [63:0] set_done;
+  logic [63:0] set_evasion;
+  logic [63:0] set_alive;
+
+  // Refetch
+  logic       fetch_busy;
+  logic [SLOT_W-1:0] fetch_slot;
+  logic [5:0] fetch_set;
+  logic       entry_fetched;
+
+  // Look the set up
+  logic       hit;
+  logic [SLOT_W-1:0] hit_slot;
+
+  always_comb begin
+    hit = 1'b0;
+    hit_slot = '0;
+    for (int k = 0; k < ROWS; k++) begin
+      if (row_valid[k] && row_set[k] == entry_set) begin
+        hit = 1'b1;
+        hit_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  // Rows that queued commands will use
+  logic [ROWS-1:0] referenced [5];
+  logic [4:0]      ahead_hit;
+  logic [1:0]      ahead_needs_row;
+
+  always_comb begin
+    for (int m = 0; m < 5; m++) begin
+      ahead_hit[m] = 1'b0;
+      for (int k = 0; k < ROWS; k++) begin
+        referenced[m][k] = ahead_valid[m] && row_valid[k] && row_set[k] == ahead_set[m];
+        ahead_hit[m] = ahead_hit[m] || referenced[m][k];
+      end
+    end
+    for (int m = 0; m < 2; m++) begin
+      ahead_needs_row[m] = ahead_valid[m] && set_live[ahead_set[m]] && !set_slow[ahead_set[m]] && !set_done[ahead_set[m]]
+                           && set_generation[ahead_set[m]] == ahead_generation[m]
+                           && ((ahead_kind[m] == CMD_BEAT && !ahead_new[m] && !ahead_slow[m]) || ahead_kind[m] == CMD_RELEASE);
+    end
+  end
+
+  // Choose a victim: an empty row first, then one that no queued command uses, then the least recently used
+  logic       victim_found;
+  logic [SLOT_W-1:0] victim_slot;
+  logic [3:0] victim_score;
+  logic [3:0] score;
+
+  always_comb begin
+    victim_found = 1'b0;
+    victim_slot = '0;
+    victim_score = 4'd0;
+    for (int k = 0; k < ROWS; k++) begin
+      score = {!row_valid[k], !(referenced[0][k] || referenced[1][k] || referenced[2][k] || referenced[3][k] || referenced[4][k]), row_age[k]};
+      if (!row_locked[k] && !(fetch_busy && fetch_slot == SLOT_W'(k))) begin
+        if (!victim_found || score > victim_score) begin
+          victim_found = 1'b1;
+          victim_slot = SLOT_W'(k);
+          victim_score = score;
+        end
+      end
+    end
+  end
+
+  // Classify the command
+  logic is_beat;
+  logic is_release;
+  logic is_pass;
+  logic live;
+  logic stale;
+  logic slow;
+  logic done;
+
+  assign is_beat = entry_kind == CMD_BEAT;
+  assign is_release = entry_kind == CMD_RELEASE;
+  assign is_pass = entry_kind == CMD_PASS;
+  assign live = set_live[entry_set];
+  assign stale = is_beat && !entry_new && set_generation[entry_set] != entry_generation;
+
+  // A command of the current generation whose context was already reported released
+  // A release of another generation belongs to a context that was already
+  // reported and reused, so it is absorbed like one of the current generation.
+  logic gone;
+  logic release_old;
+
+  assign release_old = is_release && set_generation[entry_set] != entry_generation;
+  assign gone = (is_beat && !entry_new && !stale && !live) || (is_release && (!live || release_old));
+  assign slow = entry_new ? entry_slow : (set_slow[entry_set] || (is_beat && entry_slow) || gone);
+  assign done = set_done[entry_set];
+
+  // Only a normal beat needs its row in the cache
+  logic new_row;
+  logic needs_row;
+  logic row_ready;
+  logic [SLOT_W-1:0] use_slot;
+
+  assign new_row = is_beat && entry_new && !entry_slow;
+  assign needs_row = !stale && !done && is_beat && !entry_new && !slow;
+  assign row_ready = new_row ? ((hit && !row_locked[hit_slot]) || (!hit && victim_found)) : (!needs_row || hit);
+  assign use_slot = (new_row && !hit) ? victim_slot : hit_slot;
+
+  // Row as the command sees it
+  logic [255:0] coverage;
+  logic [255:0] pages;
+  logic         own_pending_valid;
+  logic [7:0]   own_pending_granule;
+
+  always_comb begin
+    coverage = new_row ? 256'd0 : row_coverage[hit_slot];
+    pages = row_pages[hit_slot];
+    own_pending_valid = !new_row && row_pending_valid[hit_slot];
+    own_pending_granule = row_pending_granule[hit_slot];
+  end
+
+  // Beat window: slot s holds page low when s >= r, page high otherwise
+  logic [7:0] granule;
+  logic [2:0] rotation;
+  logic [4:0] page_index_low;
+  logic [4:0] page_index_high;
+  logic [7:0] on_high;
+  logic [7:0] in_range;
+  logic [7:0] mask;
+
+  always_comb begin
+    granule = entry_beat_granule[7:0];
+    rotation = entry_beat_granule[2:0];
+    page_index_low = entry_beat_granule[7:3];
+    page_index_high = page_index_low + 5'd1;
+    for (int s = 0; s < 8; s++) begin
+      on_high[s] = 3'(s) < rotation;
+      in_range[s] = entry_beat_granule[12:8] == 5'd0 && (!on_high[s] || page_index_low != 5'd31);
+    end
+    mask = entry_mask & in_range;
+  end
+
+  logic [7:0] coverage_low;
+  logic [7:0] coverage_high;
+  logic [7:0] covered;
+  logic [7:0] overlap;
+  logic [7:0] below_total;
+
+  always_comb begin
+    coverage_low = coverage[{page_index_low, 3'b000} +: 8];
+    coverage_high = coverage[{page_index_high, 3'b000} +: 8];
+    for (int s = 0; s < 8; s++) begin
+      covered[s] = on_high[s] ? coverage_high[s] : coverage_low[s];
+    end
+    overlap = mask & covered;
+    for (int s = 0; s < 8; s++) begin
+      below_total[s] = mask[s] && {1'b0, on_high[s] ? page_index_high : page_index_low, 3'(s)} <= entry_total_last
+                       && !(on_high[s] && page_index_low == 5'd31);
+    end
+  end
+
+  // Granule order: position j holds slot (j + r) mod 8
+  logic [7:0] mask_order;
+  logic [7:0] covered_order;
+  logic [7:0] overlap_order;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      mask_order[j] = mask[3'(j) + rotation];
+      covered_order[j] = covered[3'(j) + rotation];
+      overlap_order[j] = overlap[3'(j) + rotation];
+    end
+  end
+
+  // Fragment bounds in granules
+  logic [16:0] end_byte;
+  logic [13:0] last_granule;
+  logic        covered_before;
+  logic        covered_after;
+  logic        continues;
+
+  always_comb begin
+    end_byte = {1'b0, entry_frag_offset, 3'b000} + {1'b0, entry_frag_length};
+    last_granule = 14'((end_byte - 17'd1) >> 3);
+    covered_before = entry_frag_offset != 13'd0 && entry_frag_offset <= 13'd256 && coverage[8'(entry_frag_offset - 13'd1)];
+    covered_after = last_granule < 14'd255 && coverage[8'(last_granule + 14'd1)];
+    continues = last_granule > {1'b0, entry_beat_granule} + 14'd7;
+  end
+
+  // Coverage from the next beat to the fragment end, as it stood before the fragment
+  logic [8:0]   range_low;
+  logic [8:0]   range_high;
+  logic [255:0] range_mask;
+  logic         range_covered;
+
+  always_comb begin
+    range_low = {1'b0, granule} + 9'd8;
+    range_high = (last_granule > 14'd255) ? 9'd256 : 9'(last_granule) + 9'd1;
+    range_mask = at_least(range_low) & ~at_least(range_high);
+    range_covered = (&(coverage | ~range_mask)) && last_granule < 14'd256;
+  end
+
+  // Run relations of each overlapped granule
+  logic       alive;
+  logic       run;
+  logic [7:0] prefix_covered;
+  logic [7:0] suffix_covered;
+  logic [7:0] in_first_run;
+  logic [7:0] in_last_run;
+  logic [7:0] start_before;
+  logic [7:0] start_equal;
+  logic [7:0] end_after;
+  logic [7:0] end_equal;
+  logic [7:0] new_wins;
+  logic [7:0] keep_order;
+  logic [7:0] keep;
+  logic       alive_next;
+
+  always_comb begin
+    alive = entry_first || set_alive[entry_set];
+    run = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      run = run && covered_order[j];
+      prefix_covered[j] = run;
+    end
+    run = 1'b1;
+    for (int j = 7; j >= 0; j--) begin
+      run = run && (covered_order[j] || !mask_order[j]);
+      suffix_covered[j] = run;
+    end
+    for (int j = 0; j < 8; j++) begin
+      in_first_run[j] = alive && prefix_covered[j];
+      in_last_run[j] = suffix_covered[j] && (!continues || range_covered);
+      start_before[j] = !in_first_run[j];
+      start_equal[j] = in_first_run[j] && !covered_before;
+      end_after[j] = !in_last_run[j];
+      end_equal[j] = in_last_run[j] && !covered_after;
+      case (entry_policy)
+        POLICY_LAST: new_wins[j] = 1'b1;
+        POLICY_BSD: new_wins[j] = start_before[j];
+        POLICY_BSD_RIGHT: new_wins[j] = start_before[j] || start_equal[j];
+        POLICY_LINUX: new_wins[j] = start_before[j] || (start_equal[j] && end_after[j]);
+        POLICY_WINDOWS: new_wins[j] = start_before[j] && (end_after[j] || end_equal[j]);
+        POLICY_SOLARIS: new_wins[j] = start_before[j] && end_after[j];
+        default: new_wins[j] = 1'b0;
+      endcase
+      keep_order[j] = overlap_order[j] && new_wins[j];
+    end
+    for (int s = 0; s < 8; s++) begin
+      keep[s] = keep_order[3'(s) - rotation];
+    end
+    alive_next = alive && (&(covered_order | ~mask_order));
+  end
+
+  // Pages of the window, new ones from the free list
+  logic       need_low;
+  logic       need_high;
+  logic       alloc_low;
+  logic       alloc_high;
+  logic [1:0] alloc_count;
+  logic [7:0] page_low;
+  logic [7:0] page_high;
+  logic       no_room;
+  logic       page_short;
+
+  always_comb begin
+    need_low = |(mask & ~on_high);
+    need_high = |(mask & on_high);
+    alloc_low = need_low && !(|coverage_low);
+    alloc_high = need_high && !(|coverage_high);
+    alloc_count = 2'(alloc_low) + 2'(alloc_high);
+    page_low = alloc_low ? ready_page0 : pages[{page_index_low, 3'b000} +: 8];
+    page_high = alloc_high ? (alloc_low ? ready_page1 : ready_page0) : pages[{page_index_high, 3'b000} +: 8];
+    no_room = {7'd0, alloc_count} > free_count;
+    page_short = !no_room && {1'b0, alloc_count} > ready_count;
+  end
+
+  // Coverage after the beat, and completion
+  logic [255:0] coverage_next;
+  logic [255:0] pages_next;
+  logic         complete;
+
+  always_comb begin
+    coverage_next = coverage;
+    coverage_next[{page_index_low, 3'b000} +: 8] = coverage_low | (mask & ~on_high);
+    if (need_high) begin
+      coverage_next[{page_index_high, 3'b000} +: 8] = coverage_high | (mask & on_high);
+    end
+    pages_next = pages;
+    if (alloc_low) begin
+      pages_next[{page_index_low, 3'b000} +: 8] = page_low;
+    end
+    if (alloc_high) begin
+      pages_next[{page_index_high, 3'b000} +: 8] = page_high;
+    end
+    complete = entry_total_known && entry_last && (&(coverage_next | at_least(entry_total_last + 9'd1)));
+  end
+
+  // Halves: the first granule of a beat when odd, the last when even
+  logic       start_half;
+  logic       start_partner;
+  logic       start_merge;
+  logic [2:0] last_order;
+  logic [7:0] end_granule;
+  logic       end_half;
+
+  always_comb begin
+    start_half = granule[0] && mask_order[0];
+    start_partner = coverage_low[rotation - 3'd1];
+    start_merge = start_half && own_pending_valid && own_pending_granule == granule - 8'd1;
+    last_order = 3'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (mask_order[j]) begin
+        last_order = 3'(j);
+      end
+    end
+    end_granule = granule + {5'd0, last_order};
+    end_half = (|mask) && !end_granule[0];
+  end
+
+  // Decide the outcome of the command
+  logic       take;
+  logic       flush;
+  logic       to_slow;
+  logic       normal;
+  logic       write_row;
+  logic       lock_row;
+  logic       slot_push;
+  logic       slot_push_partner;
+  logic       own_push;
+  logic       own_push_partner;
+  logic [2:0] alert_need;
+  side_t      side;
+
+  always_comb begin
+    side = '0;
+    side.slot = use_slot;
+    side.page_low = page_low;
+    side.page_high = page_high;
+    flush = 1'b0;
+    to_slow = 1'b0;
+    normal = 1'b0;
+    write_row = 1'b0;
+    lock_row = 1'b0;
+    own_push = 1'b0;
+    own_push_partner = row_pending_partner[hit_slot];
+    verdict_overlap = 1'b0;
+    verdict_keep_new = 1'b0;
+    alert_command_valid = 1'b0;
+    alert_command_type = entry_alert;
+    alert_no_room_valid = 1'b0;
+
+    // Push the pending granule of the context that left the row
+    if (new_row) begin
+      slot_push = !hit && row_valid[victim_slot] && row_pending_valid[victim_slot];
+      slot_push_partner = row_pending_partner[victim_slot];
+    end else begin
+      slot_push = row_push[hit_slot];
+      slot_push_partner = row_push_partner[hit_slot];
+    end
+
+    if (is_pass) begin
+      side.op = OP_PASS;
+      alert_command_valid = entry_first && entry_alert != 4'd0;
+    end else if (stale) begin
+      side.op = OP_NONE;
+      alert_command_valid = 1'b1;
+      alert_command_type = ALERT_STALE;
+    end else if (is_release) begin
+      if (done || gone) begin
+        side.op = OP_NONE;
+      end else begin
+        side.op = OP_RELEASE;
+        alert_command_valid = entry_alert != 4'd0;
+        if (set_slow[entry_set]) begin
+          side.job = JOB_EVENT;
+        end else begin
+          side.job = JOB_FLUSH;
+          flush = 1'b1;
+        end
+      end
+    end else if (is_beat) begin
+      alert_command_valid = entry_first && entry_alert != 4'd0;
+      if (slow) begin
+        side.op = OP_PASS;
+        if (!entry_new && !set_slow[entry_set] && !gone) begin
+          side.job = JOB_FLUSH;
+          flush = 1'b1;
+          to_slow = 1'b1;
+        end
+      end else if (done) begin
+        side.op = (|below_total) ? OP_COMPARE : OP_NONE;
+        side.compare = below_total;
+        verdict_overlap = |below_total;
+      end else if (no_room) begin
+        side.op = OP_PASS;
+        side.job = entry_new ? JOB_NONE : JOB_FLUSH;
+        flush = !entry_new;
+        to_slow = 1'b1;
+        alert_no_room_valid = 1'b1;
+      end else begin
+        normal = 1'b1;
+        write_row = 1'b1;
+        side.compare = overlap;
+        side.keep = keep;
+        verdict_overlap = |overlap;
+        verdict_keep_new = |keep;
+        if (|overlap) begin
+          side.op = OP_OVERLAP;
+          own_push = own_pending_valid;
+        end else begin
+          side.op = OP_WRITE;
+          own_push = own_pending_valid && !start_merge;
+          side.start_merge = start_merge;
+          side.start_buffer = start_half && !start_merge;
+          side.start_partner = start_partner;
+          side.end_pending = end_half && !complete;
+          side.end_buffer = end_half && complete;
+        end
+        side.end_partner = coverage[end_granule + 8'd1];
+        if (complete) begin
+          side.job = JOB_READOUT;
+          lock_row = 1'b1;
+        end
+      end
+    end else begin
+      side.op = OP_NONE;
+    end
+    side.cached = flush && hit;
+    if (flush && hit) begin
+      lock_row = 1'b1;
+    end
+    side.push = ((write_row || flush) && slot_push) || own_push;
+    side.push_partner = slot_push ? slot_push_partner : own_push_partner;
+    alert_need = 3'(alert_command_valid) + 3'(alert_no_room_valid);
+  end
+
+  // Rows waiting to go back to the macros
+  logic              retire_any;
+  logic [SLOT_W-1:0] retire_slot;
+  logic              ram_free;
+
+  always_comb begin
+    retire_any = 1'b0;
+    retire_slot = '0;
+    for (int k = ROWS - 1; k >= 0; k--) begin
+      if (row_retire[k]) begin
+        retire_any = 1'b1;
+        retire_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  // The command leaves the coverage stage when its row, pages and alert room are there
+  assign take = entry_valid && !(new_row && !hit && row_valid[victim_slot] && fetch_busy) && row_ready && !(normal && page_short) && alert_need <= alert_room;
+  assign entry_taken = take;
+  assign take_count = (take && normal) ? alloc_count : 2'd0;
+  assign entry_side = side;
+  assign verdict_fire = take && is_beat;
+  assign verdict_cached = !entry_fetched;
+  assign stat_overlap = take && verdict_overlap;
+  assign stat_stale = take && stale;
+
+  // Start a refetch for a row that is not cached
+  logic fetch_start;
+
+  assign fetch_start = entry_valid && !fetch_busy && !new_row && needs_row && !hit && victim_found;
+
+  // Macro port order: refetch write-back, then the coverage stage (new-row write-back or its own refetch)
+  logic new_writeback;
+
+  assign new_writeback = take && write_row && new_row && !hit && row_valid[victim_slot];
+
+  // What the coverage stage leaves of the port goes to a complete row, then to a job, then to a prefetch
+  logic retire_now;
+
+  assign retire_now = !fetch_busy && !fetch_start && !new_writeback && retire_any;
+  assign job_ram_grant = job_ram_request && !fetch_busy && !fetch_start && !new_writeback && !retire_any;
+  assign ram_free = !fetch_busy && !fetch_start && !new_writeback && !retire_any && !job_ram_request;
+
+  // Fetch the row of a queued command early, into a row that no command before it uses
+  logic              prefetch_start;
+  logic              prefetch_index;
+  logic [5:0]        prefetch_set;
+  logic [SLOT_W-1:0] prefetch_slot;
+  logic              prefetch_found;
+  logic [2:0]        prefetch_score;
+  logic              current_blocks;
+  logic [SLOT_W-1:0] write_slot;
+
+  always_comb begin
+    current_blocks = !entry_valid || new_row || (needs_row && !hit) || !ram_free;
+    prefetch_index = !(ahead_needs_row[0] && !ahead_hit[0]);
+    prefetch_set = prefetch_index ? ahead_set[1] : ahead_set[0];
+    prefetch_found = 1'b0;
+    prefetch_slot = '0;
+    prefetch_score = 3'd0;
+    for (int k = 0; k < ROWS; k++) begin
+      if (!row_locked[k]
+          && (!needs_row || hit_slot != SLOT_W'(k) || (take && !lock_row))
+          && !(prefetch_index && referenced[0][k])
+          && !referenced[2][k] && !referenced[3][k] && !referenced[4][k]
+          && !(!prefetch_index && referenced[1][k])
+          && (!prefetch_found || {!row_valid[k], row_age[k]} > prefetch_score)) begin
+        prefetch_found = 1'b1;
+        prefetch_slot = SLOT_W'(k);
+        prefetch_score = {!row_valid[k], row_age[k]};
+      end
+    end
+    prefetch_start = !current_blocks && prefetch_found
+                     && ((ahead_needs_row[0] && !ahead_hit[0])
+                         || (ahead_needs_row[1] && !ahead_hit[1] && !(ahead_kind[0] == CMD_BEAT && ahead_new[0] && !ahead_slow[0])));
+  end
+
+  always_comb begin
+    if (fetch_busy) begin
+      write_slot = fetch_slot;
+    end else if (new_writeback) begin
+      write_slot = victim_slot;
+    end else begin
+      write_slot = retire_slot;
+    end
+    ram_ce = fetch_start || prefetch_start || (fetch_busy && row_valid[fetch_slot]) || retire_now
+             || job_ram_grant || new_writeback;
+    ram_we = !(fetch_start || prefetch_start || job_ram_grant);
+    if (fetch_start) begin
+      ram_addr = entry_set;
+    end else if (prefetch_start) begin
+      ram_addr = prefetch_set;
+    end else if (job_ram_grant) begin
+      ram_addr = job_ram_set;
+    end else begin
+      ram_addr = row_set[write_slot];
+    end
+    ram_coverage_wdata = row_coverage[write_slot];
+    ram_pages_wdata = row_pages[write_slot];
+  end
+
+  // Row cache update
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid <= '0;
+      row_locked <= '0;
+      row_retire <= '0;
+      row_pending_valid <= '0;
+      row_push <= '0;
+      row_push_partner <= '0;
+      fetch_busy <= 1'b0;
+      fetch_slot <= '0;
+      entry_fetched <= 1'b0;
+      for (int k = 0; k < ROWS; k++) begin
+        row_age[k] <= 2'd0;
+      end
+    end else begin
+      // Refetch: read, then load while the victim is written back
+      if (fetch_start) begin
+        fetch_busy <= 1'b1;
+        fetch_slot <= victim_slot;
+        fetch_set <= entry_set;
+        entry_fetched <= 1'b1;
+      end
+      if (prefetch_start) begin
+        fetch_busy <= 1'b1;
+        fetch_slot <= prefetch_slot;
+        fetch_set <= prefetch_set;
+      end
+      if (fetch_busy) begin
+        fetch_busy <= 1'b0;
+        row_valid[fetch_slot] <= 1'b1;
+        row_set[fetch_slot] <= fetch_set;
+        row_pending_valid[fetch_slot] <= 1'b0;
+        row_push[fetch_slot] <= row_valid[fetch_slot] && row_pending_valid[fetch_slot];
+        row_push_partner[fetch_slot] <= row_pending_partner[fetch_slot];
+      end
+
+      if (take) begin
+        entry_fetched <= 1'b0;
+        if (write_row || flush) begin
+          row_push[use_slot] <= 1'b0;
+          for (int k = 0; k < ROWS; k++) begin
+            if (SLOT_W'(k) == use_slot) begin
+              row_age[k] <= 2'd0;
+            end else if (row_age[k] != 2'd3) begin
+              row_age[k] <= row_age[k] + 2'd1;
+            end
+          end
+        end
+        if (write_row && new_row) begin
+          row_valid[use_slot] <= 1'b1;
+          row_set[use_slot] <= entry_set;
+        end
+        if (write_row) begin
+          if (side.op == OP_WRITE && end_half && !complete) begin
+            row_pending_valid[use_slot] <= 1'b1;
+            row_pending_partner[use_slot] <= side.end_partner;
+            row_pending_granule[use_slot] <= end_granule;
+          end else begin
+            row_pending_valid[use_slot] <= 1'b0;
+          end
+        end
+        if (lock_row) begin
+          row_locked[use_slot] <= 1'b1;
+          row_pending_valid[use_slot] <= 1'b0;
+          row_retire[use_slot] <= 1'b1;
+        end
+      end
+
+      // A complete row goes back to the macros and frees its place
+      if (retire_now) begin
+        row_retire[retire_slot] <= 1'b0;
+        row_valid[retire_slot] <= 1'b0;
+        row_locked[retire_slot] <= 1'b0;
+      end
+
+    end
+  end
+
+  // Row contents behind a clock gate: loaded by a refetch or written by the coverage stage
+  for (genvar k = 0; k < ROWS; k++) begin : g_row
+    logic         load;
+    logic         update;
+    logic         row_clock;
+    logic [255:0] coverage_q;
+    logic [255:0] pages_q;
+
+    assign load = fetch_busy && fetch_slot == SLOT_W'(k);
+    assign update = take && write_row && use_slot == SLOT_W'(k);
+
+    fru_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(load || update || reset),
+      .scan_en(scan_en),
+      .gated_clk(row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      coverage_q <= load ? ram_coverage_rdata : coverage_next;
+      pages_q <= load ? ram_pages_rdata : pages_next;
+    end
+
+    assign row_coverage[k] = coverage_q;
+    assign row_pages[k] = pages_q;
+  end
+
+  // Context state update
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      set_live <= '0;
+      set_slow <= '0;
+      set_done <= '0;
+      set_evasion <= '0;
+      set_alive <= '0;
+      set_generation <= '0;
+    end else begin
+      if (take && is_beat && entry_new) begin
+        set_live[entry_set] <= 1'b1;
+        set_generation[entry_set] <= entry_generation;
+        set_slow[entry_set] <= entry_slow || to_slow;
+        set_done[entry_set] <= 1'b0;
+        set_evasion[entry_set] <= 1'b0;
+      end
+      if (take && to_slow) begin
+        set_slow[entry_set] <= 1'b1;
+      end
+
+      // Later commands of a released context are stale
+      if (take && side.op == OP_RELEASE) begin
+        set_live[entry_set] <= 1'b0;
+      end
+      if (take && normal) begin
+        set_alive[entry_set] <= alive_next;
+        if (complete) begin
+          set_done[entry_set] <= 1'b1;
+        end
+      end
+      if (evasion_valid) begin
+        set_evasion[evasion_set] <= 1'b1;
+      end
+      if (job_end) begin
+        set_done[job_end_set] <= 1'b0;
+        if (job_end_release) begin
+          set_live[job_end_set] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Evasion flags read at the egress
+  assign query_evasion0 = set_evasion[query_set0];
+  assign query_evasion1 = set_evasion[query_set1];
+
+endmodule

@@ -1,0 +1,547 @@
+// Pool write buffer
+
+module fru_bank_write_buffer #(
+  parameter int HALVES = 19
+) (
+  input  logic           clk,
+  input  logic           reset,
+  input  logic           scan_en,
+
+  // Low half of a quarter (a pending granule pushed out)
+  input  logic           low_valid,
+  input  logic           low_commit,
+  input  logic [1:0]     low_quarter,
+  input  logic [7:0]     low_page,
+  input  logic [63:0]    low_data,
+  input  logic           low_partner_stored,
+
+  // High half of a quarter (the first granule of a beat)
+  input  logic           high_valid,
+  input  logic           high_commit,
+  input  logic [1:0]     high_quarter,
+  input  logic [7:0]     high_page,
+  input  logic [63:0]    high_data,
+  input  logic           high_partner_stored,
+
+  output logic           insert_ready,
+
+  // Pages that a reader waits for
+  input  logic [2:0]     force_valid,
+  input  logic [7:0]     force_page0,
+  input  logic [7:0]     force_page1,
+  input  logic [7:0]     force_page2,
+  output logic [2:0]     force_busy,
+  output logic           urgent,
+
+  // Pages returned to the free list
+  input  logic           drop_valid,
+  input  logic [7:0]     drop_page,
+
+  // Macro access in a cycle that the pool leaves free
+  input  logic [3:0]     macro_free,
+  output logic           access_valid,
+  output logic           access_write,
+  output logic [1:0]     access_quarter,
+  output logic [7:0]     access_page,
+  output logic [127:0]   access_data,
+  input  logic [511:0]   macro_rdata
+);
+
+  localparam int INDEX_W = $clog2(HALVES);
+
+  // Stage each insertion in a register
+  // The pool stage's geometry and the search of the waiting halves then sit in
+  // different cycles. A half in the stage register counts as waiting for a
+  // reader and takes a place of its side, so a side accepts a new half only
+  // with two places free while its stage register is full.
+  logic        stage_low;
+  logic [1:0]  stage_low_quarter;
+  logic [7:0]  stage_low_page;
+  logic [63:0] stage_low_data;
+  logic        stage_low_partner;
+  logic        stage_high;
+  logic [1:0]  stage_high_quarter;
+  logic [7:0]  stage_high_page;
+  logic [63:0] stage_high_data;
+  logic        stage_high_partner;
+
+  // Low and high halves wait apart; a low half points at its high partner
+  logic [HALVES-1:0]  low_busy;
+  logic [HALVES-1:0]  low_stored;
+  logic [HALVES-1:0]  low_linked;
+  logic [HALVES-1:0]  low_reading;
+  logic [1:0]         low_quarter_q [HALVES];
+  logic [7:0]         low_page_q [HALVES];
+  logic [INDEX_W-1:0] low_link [HALVES];
+  logic [63:0]        low_data_q [HALVES];
+
+  logic [HALVES-1:0]  high_busy;
+  logic [HALVES-1:0]  high_stored;
+  logic [HALVES-1:0]  high_linked;
+  logic [HALVES-1:0]  high_reading;
+  logic [1:0]         high_quarter_q [HALVES];
+  logic [7:0]         high_page_q [HALVES];
+  logic [63:0]        high_data_q [HALVES];
+
+  // Find the partner of each insertion
+  logic [HALVES-1:0]  low_match;
+  logic [HALVES-1:0]  high_match;
+  logic [INDEX_W-1:0] low_partner;
+
+  always_comb begin
+    low_partner = '0;
+    for (int i = 0; i < HALVES; i++) begin
+      low_match[i] = high_busy[i] && high_quarter_q[i] == stage_low_quarter && high_page_q[i] == stage_low_page;
+      high_match[i] = low_busy[i] && low_quarter_q[i] == stage_high_quarter && low_page_q[i] == stage_high_page;
+      if (low_match[i]) begin
+        low_partner = INDEX_W'(i);
+      end
+    end
+  end
+
+  // Lowest free place on each side, and whether a second one is left
+  logic               low_free;
+  logic               high_free;
+  logic               low_spare;
+  logic               high_spare;
+  logic [INDEX_W-1:0] low_place;
+  logic [INDEX_W-1:0] high_place;
+  logic [HALVES-1:0]  low_empty;
+  logic [HALVES-1:0]  high_empty;
+
+  always_comb begin
+    low_free = 1'b0;
+    high_free = 1'b0;
+    low_place = '0;
+    high_place = '0;
+    for (int i = HALVES - 1; i >= 0; i--) begin
+      if (!low_busy[i]) begin
+        low_free = 1'b1;
+        low_place = INDEX_W'(i);
+      end
+      if (!high_busy[i]) begin
+        high_free = 1'b1;
+        high_place = INDEX_W'(i);
+      end
+    end
+    low_empty = ~low_busy;
+    high_empty = ~high_busy;
+    low_spare = |(low_empty & (low_empty - 1'b1));
+    high_spare = |(high_empty & (high_empty - 1'b1));
+    insert_ready = (!low_valid || (stage_low ? low_spare : low_free)) && (!high_valid || (stage_high ? high_spare : high_free));
+  end
+
+  logic low_write;
+  logic high_write;
+
+  assign low_write = stage_low;
+  assign high_write = stage_high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_low <= 1'b0;
+      stage_high <= 1'b0;
+    end else begin
+      stage_low <= low_commit && insert_ready;
+      stage_high <= high_commit && insert_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_commit && insert_ready) begin
+      stage_low_quarter <= low_quarter;
+      stage_low_page <= low_page;
+      stage_low_data <= low_data;
+      stage_low_partner <= low_partner_stored;
+    end
+    if (high_commit && insert_ready) begin
+      stage_high_quarter <= high_quarter;
+      stage_high_page <= high_page;
+      stage_high_data <= high_data;
+      stage_high_partner <= high_partner_stored;
+    end
+  end
+
+  // Pages that readers wait for
+  logic [HALVES-1:0] low_hit [3];
+  logic [HALVES-1:0] high_hit [3];
+
+  always_comb begin
+    for (int i = 0; i < HALVES; i++) begin
+      low_hit[0][i] = low_busy[i] && low_page_q[i] == force_page0;
+      low_hit[1][i] = low_busy[i] && low_page_q[i] == force_page1;
+      low_hit[2][i] = low_busy[i] && low_page_q[i] == force_page2;
+      high_hit[0][i] = high_busy[i] && high_page_q[i] == force_page0;
+      high_hit[1][i] = high_busy[i] && high_page_q[i] == force_page1;
+      high_hit[2][i] = high_busy[i] && high_page_q[i] == force_page2;
+    end
+    force_busy[0] = (|low_hit[0]) || (|high_hit[0]) || (stage_low && stage_low_page == force_page0) || (stage_high && stage_high_page == force_page0);
+    force_busy[1] = (|low_hit[1]) || (|high_hit[1]) || (stage_low && stage_low_page == force_page1) || (stage_high && stage_high_page == force_page1);
+    force_busy[2] = (|low_hit[2]) || (|high_hit[2]) || (stage_low && stage_low_page == force_page2) || (stage_high && stage_high_page == force_page2);
+  end
+
+  // Quarter chosen for the next macro access
+  logic               drain_valid;
+  logic               drain_write;
+  logic [HALVES-1:0]  drain_low;
+  logic [HALVES-1:0]  drain_high;
+  logic [1:0]         drain_quarter;
+  logic [7:0]         drain_page;
+  logic [127:0]       drain_data;
+
+  // One read-merge-write in flight: the stored half waits here
+  logic               merge_busy;
+  logic               merge_waiting;
+  logic               merge_arriving;
+  logic               merge_valid;
+  logic               merge_high;
+  logic [HALVES-1:0]  merge_owner;
+  logic [63:0]        merge_data;
+
+  // Classify waiting quarters from the registered state; a linked pair goes by its low half
+  logic              pressure;
+  logic              low_pressure;
+  logic              high_pressure;
+  logic [HALVES-1:0] low_forced;
+  logic [HALVES-1:0] high_forced;
+  logic [HALVES-1:0] low_complete;
+  logic [HALVES-1:0] high_complete;
+  logic [HALVES-1:0] low_ready;
+  logic [HALVES-1:0] high_ready;
+
+  assign pressure = !low_spare || !high_spare;
+  assign low_pressure = !low_spare;
+  assign high_pressure = !high_spare;
+
+  // Only one read-merge-write at a time, counting one that waits in the drain register
+  logic read_blocked;
+
+  assign read_blocked = merge_busy || (drain_valid && !drain_write);
+  assign urgent = pressure || (|low_forced) || (|high_forced);
+
+  // Drain the pages that readers asked for in the previous cycle, from registers
+  logic [2:0] wanted_valid;
+  logic [7:0] wanted_page [3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wanted_valid <= 3'b000;
+    end else begin
+      wanted_valid <= force_valid;
+    end
+    wanted_page[0] <= force_page0;
+    wanted_page[1] <= force_page1;
+    wanted_page[2] <= force_page2;
+  end
+
+  always_comb begin
+    for (int i = 0; i < HALVES; i++) begin
+      low_forced[i] = 1'b0;
+      high_forced[i] = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        low_forced[i] = low_forced[i] || (wanted_valid[k] && low_busy[i] && low_page_q[i] == wanted_page[k]);
+        high_forced[i] = high_forced[i] || (wanted_valid[k] && high_busy[i] && high_page_q[i] == wanted_page[k]);
+      end
+      low_complete[i] = low_linked[i] || (merge_valid && !merge_high && merge_owner[i]);
+      high_complete[i] = merge_valid && merge_high && merge_owner[i];
+      low_ready[i] = low_busy[i] && !low_reading[i] && !(drain_valid && drain_low[i]) && !(low_stored[i] && !low_complete[i] && read_blocked);
+      high_ready[i] = high_busy[i] && !high_linked[i] && !high_reading[i] && !(drain_valid && drain_high[i])
+                      && !(high_stored[i] && !high_complete[i] && read_blocked);
+    end
+  end
+
+  // Pick: forced quarters, then complete ones, then reads, then lone halves of a nearly full side
+  logic [2 * HALVES-1:0] class_forced;
+  logic [2 * HALVES-1:0] class_complete;
+  logic [2 * HALVES-1:0] class_read;
+  logic [2 * HALVES-1:0] class_open;
+  logic [2 * HALVES-1:0] candidates;
+  logic [2 * HALVES-1:0] pick;
+  logic                  pick_valid;
+
+  always_comb begin
+    class_forced = {high_forced & high_ready, low_forced & low_ready};
+    class_complete = {high_complete & high_ready, low_complete & low_ready};
+    class_read = {high_stored & ~high_complete & high_ready, low_stored & ~low_complete & low_ready};
+    class_open = {~high_stored & ~high_complete & high_ready & {HALVES{high_pressure}},
+                  ~low_stored & ~low_complete & low_ready & {HALVES{low_pressure}}};
+    if (|class_forced) begin
+      candidates = class_forced;
+    end else if (|class_complete) begin
+      candidates = class_complete;
+    end else if (|class_read) begin
+      candidates = class_read;
+    end else if (pressure) begin
+      candidates = class_open;
+    end else begin
+      candidates = '0;
+    end
+    pick = candidates & ~(candidates - 1'b1);
+    pick_valid = |candidates;
+  end
+
+  // Gather the picked quarter: its low half, its high half, or both
+  logic [HALVES-1:0] pick_low;
+  logic [HALVES-1:0] pick_high;
+  logic [INDEX_W-1:0] pick_link;
+  logic              pick_is_high;
+  logic              pick_pair;
+  logic              pick_read;
+  logic              pick_merge;
+  logic [1:0]        pick_quarter;
+  logic [7:0]        pick_page;
+  logic [63:0]       pick_low_data;
+  logic [63:0]       pick_high_data;
+
+  always_comb begin
+    pick_low = pick[HALVES-1:0];
+    pick_is_high = |pick[2 * HALVES-1:HALVES];
+    pick_pair = |(pick_low & low_linked);
+    pick_link = '0;
+    for (int i = 0; i < HALVES; i++) begin
+      if (pick_low[i]) begin
+        pick_link = pick_link | low_link[i];
+      end
+    end
+    for (int j = 0; j < HALVES; j++) begin
+      pick_high[j] = pick[HALVES + j] || (pick_pair && pick_link == INDEX_W'(j));
+    end
+    pick_merge = merge_valid && (|(merge_owner & (merge_high ? pick_high : pick_low)));
+    pick_read = !pick_pair && !pick_merge && (|(pick_low & low_stored) || |(pick_high & high_stored));
+    pick_quarter = 2'd0;
+    pick_page = 8'd0;
+    pick_low_data = '0;
+    pick_high_data = '0;
+    for (int i = 0; i < HALVES; i++) begin
+      if (pick_low[i]) begin
+        pick_quarter = pick_quarter | low_quarter_q[i];
+        pick_page = pick_page | low_page_q[i];
+        pick_low_data = pick_low_data | low_data_q[i];
+      end
+      if (pick_high[i]) begin
+        pick_high_data = pick_high_data | high_data_q[i];
+      end
+      if (pick[HALVES + i]) begin
+        pick_quarter = pick_quarter | high_quarter_q[i];
+        pick_page = pick_page | high_page_q[i];
+      end
+    end
+    if (pick_merge) begin
+      if (pick_is_high) begin
+        pick_low_data = merge_data;
+      end else begin
+        pick_high_data = merge_data;
+      end
+    end
+  end
+
+  // Issue the drain register when its macro is free
+  logic issue;
+  logic load;
+  logic drain_stale;
+
+  assign issue = drain_valid && macro_free[drain_quarter];
+  assign access_valid = issue;
+  assign access_write = drain_write;
+  assign access_quarter = drain_quarter;
+  assign access_page = drain_page;
+  assign access_data = drain_data;
+
+  // A new partner or a freed page makes the drain register stale
+  assign drain_stale = (low_write && |(low_match & drain_high)) || (high_write && |(high_match & drain_low))
+                       || (drop_valid && drain_page == drop_page);
+  assign load = pick_valid && (!drain_valid || issue || drain_stale);
+
+  // A quarter that gains its partner or loses its page while it is picked is picked again later
+  logic load_stale;
+
+  assign load_stale = (high_write && |(high_match & pick_low)) || (low_write && |(low_match & pick_high))
+                      || (drop_valid && pick_page == drop_page);
+
+  // A partner written to the pool in this very cycle is no partner any more: the half then merges by a read
+  logic low_joins;
+  logic high_joins;
+
+  assign low_joins = |(low_match & ~(issue && drain_write ? drain_high : '0));
+  assign high_joins = |(high_match & ~(issue && drain_write ? drain_low : '0));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_valid <= 1'b0;
+    end else if (load) begin
+      drain_valid <= !load_stale;
+    end else if (issue || drain_stale) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      drain_write <= !pick_read;
+      drain_low <= pick_low;
+      drain_high <= pick_high;
+      drain_quarter <= pick_quarter;
+      drain_page <= pick_page;
+      drain_data <= {pick_high_data, pick_low_data};
+    end
+  end
+
+  // Halves of freed pages leave
+  logic [HALVES-1:0] low_drop;
+  logic [HALVES-1:0] high_drop;
+
+  always_comb begin
+    for (int i = 0; i < HALVES; i++) begin
+      low_drop[i] = drop_valid && low_busy[i] && low_page_q[i] == drop_page;
+      high_drop[i] = drop_valid && high_busy[i] && high_page_q[i] == drop_page;
+    end
+  end
+
+  // Next state of the halves
+  logic [HALVES-1:0] low_new;
+  logic [HALVES-1:0] high_new;
+  logic [HALVES-1:0] low_retire;
+  logic [HALVES-1:0] high_retire;
+  logic              start_read;
+  logic [HALVES-1:0] low_busy_next;
+  logic [HALVES-1:0] high_busy_next;
+  logic [HALVES-1:0] low_linked_next;
+  logic [HALVES-1:0] high_linked_next;
+  logic [HALVES-1:0] low_reading_next;
+  logic [HALVES-1:0] high_reading_next;
+
+  always_comb begin
+    for (int i = 0; i < HALVES; i++) begin
+      low_new[i] = low_write && low_place == INDEX_W'(i);
+      high_new[i] = high_write && high_place == INDEX_W'(i);
+    end
+    low_retire = (issue && drain_write) ? drain_low : '0;
+    high_retire = (issue && drain_write) ? drain_high : '0;
+    start_read = issue && !drain_write;
+    low_busy_next = (low_busy & ~low_retire & ~low_drop) | low_new;
+    high_busy_next = (high_busy & ~high_retire & ~high_drop) | high_new;
+    low_linked_next = ((low_linked | ((high_write && high_joins) ? high_match : '0)) & ~low_retire & ~low_drop & ~low_new)
+                      | (low_joins ? low_new : '0);
+    high_linked_next = ((high_linked | ((low_write && low_joins) ? low_match : '0)) & ~high_retire & ~high_drop & ~high_new)
+                       | (high_joins ? high_new : '0);
+    low_reading_next = (low_reading | (start_read ? drain_low : '0)) & ~((merge_arriving && !merge_high) ? merge_owner : '0) & ~low_new;
+    high_reading_next = (high_reading | (start_read ? drain_high : '0)) & ~((merge_arriving && merge_high) ? merge_owner : '0) & ~high_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      low_busy <= '0;
+      low_linked <= '0;
+      low_reading <= '0;
+      high_busy <= '0;
+      high_linked <= '0;
+      high_reading <= '0;
+      merge_busy <= 1'b0;
+      merge_waiting <= 1'b0;
+      merge_arriving <= 1'b0;
+      merge_valid <= 1'b0;
+    end else begin
+      low_busy <= low_busy_next;
+      high_busy <= high_busy_next;
+      low_linked <= low_linked_next;
+      high_linked <= high_linked_next;
+      low_reading <= low_reading_next;
+      high_reading <= high_reading_next;
+
+      // One read-merge-write at a time
+      if (start_read) begin
+        merge_busy <= 1'b1;
+      end
+      if (issue && drain_write && merge_valid && (|(merge_owner & (merge_high ? drain_high : drain_low)))) begin
+        merge_busy <= 1'b0;
+        merge_valid <= 1'b0;
+      end
+      merge_waiting <= start_read;
+      merge_arriving <= merge_waiting;
+      if (merge_arriving) begin
+        merge_valid <= 1'b1;
+      end
+      if ((merge_busy || merge_valid) && (|(merge_owner & (merge_high ? high_drop : low_drop)))) begin
+        merge_busy <= 1'b0;
+        merge_waiting <= 1'b0;
+        merge_arriving <= 1'b0;
+        merge_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Fields of each half
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      merge_high <= |drain_high;
+      merge_owner <= (|drain_high) ? drain_high : drain_low;
+    end
+    for (int i = 0; i < HALVES; i++) begin
+      if (low_new[i]) begin
+        low_quarter_q[i] <= stage_low_quarter;
+        low_page_q[i] <= stage_low_page;
+        low_stored[i] <= stage_low_partner;
+        low_link[i] <= low_partner;
+      end else if (high_write && high_joins && high_match[i]) begin
+        low_link[i] <= high_place;
+      end
+      if (high_new[i]) begin
+        high_quarter_q[i] <= stage_high_quarter;
+        high_page_q[i] <= stage_high_page;
+        high_stored[i] <= stage_high_partner;
+      end
+    end
+  end
+
+  // Merge register takes the stored half of the quarter
+  logic [1:0] owner_quarter;
+
+  always_comb begin
+    owner_quarter = 2'd0;
+    for (int i = 0; i < HALVES; i++) begin
+      if (merge_owner[i]) begin
+        owner_quarter = owner_quarter | (merge_high ? high_quarter_q[i] : low_quarter_q[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_arriving) begin
+      merge_data <= merge_high ? macro_rdata[128 * owner_quarter +: 64] : macro_rdata[128 * owner_quarter + 64 +: 64];
+    end
+  end
+
+  // Gate the data register of each half
+  for (genvar i = 0; i < HALVES; i++) begin : g_half
+    logic        low_clock;
+    logic        high_clock;
+    logic [63:0] low_q;
+    logic [63:0] high_q;
+
+    fru_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(low_new[i] || reset),
+      .scan_en(scan_en),
+      .gated_clk(low_clock)
+    );
+
+    fru_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(high_new[i] || reset),
+      .scan_en(scan_en),
+      .gated_clk(high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      low_q <= stage_low_data;
+    end
+
+    always_ff @(posedge high_clock) begin
+      high_q <= stage_high_data;
+    end
+
+    assign low_data_q[i] = low_q;
+    assign high_data_q[i] = high_q;
+  end
+
+endmodule

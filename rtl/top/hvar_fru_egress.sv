@@ -1,0 +1,109 @@
+// Egress FIFO
+
+module hvar_fru_egress #(
+  parameter int ENTRIES = 8,
+  parameter int WIDTH = 638
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int STORE = ENTRIES - 1;
+
+  // The output register is the head entry, so out_ready reaches only clock
+  // gate enables and the pointer flops, never a data select.
+  logic [STORE-1:0] full;
+  logic [STORE-1:0] write_select;
+  logic [STORE-1:0] read_select;
+  logic             stored;
+  logic             out_free;
+  logic             out_load;
+  logic             store_write;
+  logic             store_read;
+
+  assign stored = |full;
+  assign out_free = ~out_valid | out_ready;
+  assign out_load = out_free & (stored | write_valid);
+  assign store_write = write_valid & ~(out_free & ~stored);
+  assign store_read = out_free & stored;
+
+  // Storage entries, each behind its own clock gate
+  logic [WIDTH-1:0] entry [STORE];
+
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .enable((store_write & write_select[i]) | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= write_data;
+    end
+
+    assign entry[i] = held;
+  end
+
+  // Read the oldest entry through the one-hot pointer
+  logic [WIDTH-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      head = head | (entry[i] & {WIDTH{read_select[i]}});
+    end
+  end
+
+  // Output register
+  logic out_clk;
+
+  fru_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= stored ? head : write_data;
+  end
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      full <= '0;
+      write_select <= STORE'(1);
+      read_select <= STORE'(1);
+    end else begin
+      out_valid <= out_load | (out_valid & ~out_ready);
+      full <= ({STORE{store_write}} & write_select) | (full & ~({STORE{store_read}} & read_select));
+      if (store_write) begin
+        write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
+      end
+      if (store_read) begin
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
+      end
+    end
+  end
+
+  // Check that a beat never lands on a full entry that is not leaving
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_write && |(full & write_select) && !(store_read && read_select == write_select)));
+    end
+  end
+
+endmodule
