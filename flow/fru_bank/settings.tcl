@@ -4,11 +4,11 @@
 # Four banks, the context partition and four 10 um channels fill the width
 # of the top, and the partitions run from the top strip to the core's north
 # edge. The core width holds the pool row (four 16.72 um macros and two
-# channels of 18.94 um) and, above it, the coverage and page-table pair
-# with a 38.26 um channel. The core keeps two rows from the die edge, so
+# channels of 24.3 um) and, above it, the coverage and page-table pair
+# with a 49.06 um channel. The core keeps two rows from the die edge, so
 # that no rail or via of the grid reaches past the outline.
-set die_width 105.84
-set die_height 229.5
+set die_width 116.64
+set die_height 251.1
 set core_margin 0.54
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 

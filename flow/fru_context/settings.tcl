@@ -5,7 +5,7 @@
 # as the banks. The context RAMs stand in a column along the west edge and
 # the policy RAMs in one along the east edge, both facing a 34.16 um channel.
 set die_width 85.212
-set die_height 229.5
+set die_height 251.1
 set core_margin 0.54
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 

@@ -2,13 +2,13 @@
 
 # Outline
 # A 2:1 die at 52% utilization over the cells and macros of every level:
-# the first synthesis gave 78,901 um2 (four banks of 16,511.6, the context
-# partition 7,023.5 and the top 5,831.0, macros included), so 151,733 um2
-# of die. A strip along the south edge holds the ingress, aligner, steer
+# synthesis gives 91,581 um2 (four banks of 19,353.3, the context
+# partition 7,023.5 and the top 7,144.0, macros included), so 176,118 um2
+# of die, rounded to 594.0 x 297.0 um. A strip along the south edge holds the ingress, aligner, steer
 # and merge, and the partitions stand in one row above it, up to the core's
 # north edge.
-set die_width 550.8
-set die_height 275.4
+set die_width 594.0
+set die_height 297.0
 set core_margin 1.08
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 set strip_height 45.0
