@@ -41,7 +41,7 @@ set_output_delay {*}$core -min -$outside_min [get_ports scan_out*]
 # Give them the same budget, because the scan flops keep their data arcs
 # under case analysis and would otherwise leave these ports unconstrained.
 set functional_inputs [get_ports {rst_n cmd_valid cmd_kind* cmd_set* cmd_generation cmd_new cmd_slow cmd_policy* cmd_frag_offset* cmd_frag_length* cmd_total_known cmd_total_length* cmd_beat_granule* cmd_first cmd_last cmd_mask* cmd_data* cmd_key* cmd_alert* cmd_more dgram_grant event_credit}]
-set functional_outputs [get_ports {cmd_credit dgram_valid dgram_data* dgram_key* dgram_offset* dgram_bytes* dgram_sop dgram_eop dgram_more dgram_slow dgram_evasion verdict_valid verdict_overlap verdict_keep_new verdict_alert_valid verdict_alert_data* event_valid event_set* stat_free_pages* stat_verdict_latency_max* stat_overlap stat_stale stat_completed stat_slow}]
+set functional_outputs [get_ports {cmd_credit dgram_valid dgram_ready dgram_data* dgram_key* dgram_offset* dgram_bytes* dgram_sop dgram_eop dgram_more dgram_slow dgram_evasion verdict_valid verdict_overlap verdict_keep_new verdict_alert_valid verdict_alert_data* event_valid event_set* stat_free_pages* stat_verdict_latency_max* stat_overlap stat_stale stat_completed stat_slow}]
 set_input_delay {*}$core -max $outside_max $functional_inputs
 set_input_delay {*}$core -min $outside_min $functional_inputs
 set_output_delay {*}$core -max $outside_max $functional_outputs
