@@ -27,6 +27,20 @@ define run_check
 	exit $$status
 endef
 
+# Parasitics of each level's final layout
+# The clock and timing checks read them from a build folder; sign-off runs
+# bring their own. They are extracted again when the layout is newer, and
+# the layout itself is never rebuilt by a check.
+$(CHECK_INPUT)/%/6_final.spef: FORCE
+	@if [ ! -s $@ ] || [ $(CHECK_INPUT)/$*/6_final.odb -nt $@ ] || [ scripts/extract_spef.tcl -nt $@ ]; then \
+	  echo "checks: parasitics of $*"; mkdir -p $(CHECK_INPUT)/$*/logs; \
+	  LEVEL=$* CHECK_INPUT=$(CHECK_INPUT) CHECK_STAGE=6_final timeout $(CHECK_TIMEOUT) $(CHECK_TIMER) scripts/extract_spef.tcl \
+	    > $(CHECK_INPUT)/$*/logs/extract_spef.log 2>&1 || { tail -5 $(CHECK_INPUT)/$*/logs/extract_spef.log; rm -f $@; exit 1; }; fi
+check_levels_hvar_fru := $(LEVELS)
+check_levels_fru_bank := fru_bank
+check_levels_fru_context := fru_context
+check_spefs = $(if $(CHECK_SIGNOFF),,$(if $(filter 6_final,$(CHECK_STAGE)),$(foreach level,$(check_levels_$(1)),$(CHECK_INPUT)/$(level)/6_final.spef)))
+
 # Libraries of each corner
 corner_libs_slow = $(CELL_LIBS)
 corner_libs_fast = $(FAST_CELL_LIBS)
@@ -46,14 +60,14 @@ endef
 # Clock report of level $(1) at corner $(2)
 define clock_check
 .PHONY: checks-clocks-$(1)-$(2)
-checks-clocks-$(1)-$(2):
+checks-clocks-$(1)-$(2): $$(call check_spefs,$(1))
 	$$(call run_check,$(1),clocks_$(2),env CORNER=$(2) CORNER_LIBS="$$(corner_libs_$(2))" $$(CHECK_TIMER) scripts/clock_report.tcl)
 endef
 
 # Flat timing of the whole design in mode $(1) at corner $(2)
 define timing_check
 .PHONY: checks-timing-$(1)-$(2)
-checks-timing-$(1)-$(2):
+checks-timing-$(1)-$(2): $$(call check_spefs,hvar_fru)
 	$$(call run_check,hvar_fru,timing_$(1)_$(2),env MODE=$(1) CORNER=$(2) CORNER_LIBS="$$(corner_libs_$(2))" $$(CHECK_TIMER) scripts/flat_timing.tcl)
 endef
 
