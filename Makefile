@@ -59,10 +59,14 @@ sdc_func = constraints/$(1).func.sdc
 sdc_flow = constraints/$(1).drivers.sdc $(call sdc_func,$(1))
 
 # Partition abstracts and drawings for the top
-BLOCK_LEFS_hvar_fru := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)
-BLOCK_LIBS_hvar_fru := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block)_slow.lib)
-FAST_BLOCK_LIBS_hvar_fru := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block)_fast.lib)
-BLOCK_GDS_hvar_fru := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/6_final.gds)
+# They come from this build, or from another folder given as BLOCKS_FROM
+# (an absolute path), whose files make takes as they stand, so that the top
+# can be built on partitions that were routed elsewhere.
+BLOCKS_FROM ?= $(BUILD)
+BLOCK_LEFS_hvar_fru := $(foreach block,$(PARTITIONS),$(BLOCKS_FROM)/$(block)/$(block).lef)
+BLOCK_LIBS_hvar_fru := $(foreach block,$(PARTITIONS),$(BLOCKS_FROM)/$(block)/$(block)_slow.lib)
+FAST_BLOCK_LIBS_hvar_fru := $(foreach block,$(PARTITIONS),$(BLOCKS_FROM)/$(block)/$(block)_fast.lib)
+BLOCK_GDS_hvar_fru := $(foreach block,$(PARTITIONS),$(BLOCKS_FROM)/$(block)/6_final.gds)
 CELL_GDS := $(foreach vt,$(LAYOUT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 include tools/tools.mk
