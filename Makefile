@@ -109,7 +109,7 @@ ECO_LEVELS := hvar_fru
 
 # Stages from the clock tree on time both corners, and behind the tree the
 # constraints count port budgets from the mean clock arrival
-LATE_STAGE_FILES := flow/load_corners.tcl flow/summary.tcl flow/clock_report.tcl flow/partition_clock.tcl
+LATE_STAGE_FILES := flow/load_corners.tcl flow/summary.tcl flow/clock_report.tcl flow/partition_clock.tcl flow/route_repair.tcl
 late_stages = 4_1_clock_tree.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_4_eco.odb reports/6_summary.txt
 built_tree_stages = $(filter-out 4_1_clock_tree.odb,$(late_stages))
 

@@ -99,7 +99,14 @@ set route_adjustments [list M2-M3 0.25 M4-$top_layer 0.15]
 set antenna_diode ""
 
 # Detailed route
+# The first route of the top leaves 47 markers at the south-west corner of
+# u_bank3, where more nets cross a few gcells than they have tracks, and
+# the hold stage's route left two of them as shorts. A round of repair
+# routes again every net whose global route passes within 0.5 um of a
+# marker: on that layout one round took up 891 nets and left no marker.
 set route_time_limit 3600
+set route_repair_rounds 3
+set route_repair_margin 0.5
 
 # Fill
 # Each threshold voltage has its own fillers, since a gap takes the implant
