@@ -26,8 +26,8 @@ ci-early: $(addprefix ci-early-,$(CI_LEVELS))
 define ci_level
 .PHONY: ci-checks-$(1) ci-early-$(1)
 ci-checks-$(1):
-	@echo "ci: $(1) lock, design, bench and mutants"
-	timeout $(CI_TIMEOUT) signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-$(1)-ci
+	@echo "ci: $(1) lock, design, bench, coverage and mutants"
+	timeout $(CI_TIMEOUT) signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-$(1)-ci
 
 ci-early-$(1): $(ci_early_input_$(1))
 	@echo "ci: $(1) constraints before routing, on $$<"
