@@ -145,13 +145,23 @@ module hvar_fru_steer import fru_pkg::*; #(
   end
 
 `ifndef SYNTHESIS
-  // Arm the checks at the first reset, because a simulation that starts from
-  // random register contents shows nothing meaningful before reset has acted.
-  bit checks_armed = 1'b0;
+  // Arm the checks once reset has been held for 4 cycles
+  // From a random start the reset registers can hold a short low run of their
+  // own before the real reset arrives, while the other partitions are still
+  // out of reset. A core reset lasts at least 4 cycles at the pin, and so at
+  // every register it reaches.
+  bit [2:0] reset_cycles = '0;
+  bit       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      checks_armed <= 1'b1;
+    if (!rst_n) begin
+      if (reset_cycles != 3'd4)
+        reset_cycles <= reset_cycles + 3'd1;
+      if (reset_cycles == 3'd3)
+        checks_armed <= 1'b1;
+    end else begin
+      reset_cycles <= '0;
+    end
   end
 
   // Check that no result lands on one still waiting in the pin register
