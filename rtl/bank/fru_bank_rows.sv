@@ -444,18 +444,27 @@ module fru_bank_rows
   logic [255:0] pages_next;
   logic         complete;
 
+  // Write the window's pages through a decode over every page, so that no part-select on the left
+  // has a variable position. Yosys reads such a write as a select at a negative offset, which
+  // Verilator evaluates wrongly in the netlist written back from it.
   always_comb begin
     coverage_next = coverage;
-    coverage_next[{page_index_low, 3'b000} +: 8] = coverage_low | (mask & ~on_high);
-    if (need_high) begin
-      coverage_next[{page_index_high, 3'b000} +: 8] = coverage_high | (mask & on_high);
-    end
     pages_next = pages;
-    if (alloc_low) begin
-      pages_next[{page_index_low, 3'b000} +: 8] = page_low;
-    end
-    if (alloc_high) begin
-      pages_next[{page_index_high, 3'b000} +: 8] = page_high;
+    for (int p = 0; p < 32; p++) begin
+      if (5'(p) == page_index_low) begin
+        coverage_next[8 * p +: 8] = coverage_low | (mask & ~on_high);
+        if (alloc_low) begin
+          pages_next[8 * p +: 8] = page_low;
+        end
+      end
+      if (5'(p) == page_index_high) begin
+        if (need_high) begin
+          coverage_next[8 * p +: 8] = coverage_high | (mask & on_high);
+        end
+        if (alloc_high) begin
+          pages_next[8 * p +: 8] = page_high;
+        end
+      end
     end
     complete = entry_total_known && (&(coverage_next | at_least(entry_total_last + 9'd1)));
   end
