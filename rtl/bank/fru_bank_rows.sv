@@ -445,8 +445,8 @@ module fru_bank_rows
   logic         complete;
 
   // Write the window's pages through a decode over every page, so that no part-select on the left
-  // has a variable position. Yosys reads such a write as a select at a negative offset, which
-  // Verilator evaluates wrongly in the netlist written back from it.
+  // has a variable position. Yosys reads such a write as a select at a negative offset, and the
+  // netlist written back from that is simulated wrongly (a partly out-of-range part-select).
   always_comb begin
     coverage_next = coverage;
     pages_next = pages;
