@@ -152,6 +152,9 @@ module fru_bank
     logic [7:0]          mask;
     logic [3:0]          alert;
     logic [4:0]          stamp;
+    logic [13:0]         last_granule;
+    logic                continues;
+    logic [2:0]          end_slot;
   } control_t;
 
   control_t          queue_control [QUEUE_ENTRIES];
@@ -187,9 +190,27 @@ module fru_bank
     end
   end
 
-  control_t arriving;
+  // The fragment's last granule and the slot of the beat's last granule are
+  // formed as the command enters the queue, ahead of the stages that read them
+  control_t         arriving;
+  logic [16:0]      arriving_end_byte;
+  logic [2:0]       arriving_rotation;
+  logic [7:0]       arriving_in_range;
+  logic [2:0]       arriving_last_order;
 
   always_comb begin
+    arriving_end_byte = {1'b0, cmd_frag_offset_q, 3'b000} + 17'(cmd_frag_length_q);
+    arriving_rotation = cmd_beat_granule_q[2:0];
+    for (int s = 0; s < 8; s++) begin
+      arriving_in_range[s] = cmd_mask_q[s] && cmd_beat_granule_q[12:8] == 5'd0
+                             && (3'(s) >= arriving_rotation || cmd_beat_granule_q[7:3] != 5'd31);
+    end
+    arriving_last_order = 3'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (arriving_in_range[3'(j) + arriving_rotation]) begin
+        arriving_last_order = 3'(j);
+      end
+    end
     arriving = '{
       kind: cmd_kind_q,
       set: cmd_set_q,
@@ -207,7 +228,10 @@ module fru_bank
       last: cmd_last_q,
       mask: cmd_mask_q,
       alert: cmd_alert_q,
-      stamp: cycle
+      stamp: cycle,
+      last_granule: 14'((arriving_end_byte - 17'd1) >> 3),
+      continues: 14'((arriving_end_byte - 17'd1) >> 3) > 14'(cmd_beat_granule_q) + 14'd7,
+      end_slot: arriving_rotation + arriving_last_order
     };
   end
 
@@ -350,13 +374,7 @@ module fru_bank
     logic                continues;
   } cover_t;
 
-  // The fragment's last granule is formed as the entry is registered, ahead of the coverage stage
   function automatic cover_t cover_fields(input control_t control);
-    logic [16:0] end_byte;
-    logic [13:0] last_granule;
-
-    end_byte = {1'b0, control.frag_offset, 3'b000} + 17'(control.frag_length);
-    last_granule = 14'((end_byte - 17'd1) >> 3);
     return '{
       kind: control.kind,
       set: control.set,
@@ -373,8 +391,8 @@ module fru_bank
       mask: control.mask,
       alert: control.alert,
       stamp: control.stamp,
-      last_granule: last_granule,
-      continues: last_granule > 14'(control.beat_granule) + 14'd7
+      last_granule: control.last_granule,
+      continues: control.continues
     };
   endfunction
 
@@ -470,9 +488,67 @@ module fru_bank
     end
   end
 
-  assign cover_entry = select_miss ? miss_entry : main_entry;
+  // Register the stage's command itself
+  // The stage's take and park decide late, so the next command is formed for
+  // each of the three outcomes (wait, park, take) from the heads' next values,
+  // and the outcome only selects one. The register then holds exactly the
+  // head that select_miss chooses, without a multiplexer ahead of the stage.
+  localparam int OUTCOMES = 3;
+
+  logic             outcome_park [OUTCOMES];
+  logic             outcome_take [OUTCOMES];
+  logic [INDEX_W:0] outcome_main_left [OUTCOMES];
+  logic [INDEX_W:0] outcome_miss_left [OUTCOMES];
+  logic             outcome_main_pop [OUTCOMES];
+  logic             outcome_miss_pop [OUTCOMES];
+  logic             outcome_select [OUTCOMES];
+  cover_t           outcome_main_entry [OUTCOMES];
+  cover_t           outcome_miss_entry [OUTCOMES];
+  cover_t           outcome_entry [OUTCOMES];
+  logic             outcome_valid [OUTCOMES];
+  cover_t           cover_entry_next;
+  logic             cover_valid_next;
+
+  always_comb begin
+    for (int o = 0; o < OUTCOMES; o++) begin
+      outcome_park[o] = o == 1;
+      outcome_take[o] = o == 2;
+      outcome_main_pop[o] = (outcome_park[o] || outcome_take[o]) && !select_miss;
+      outcome_miss_pop[o] = outcome_take[o] && select_miss;
+      outcome_main_left[o] = main_count - (INDEX_W + 1)'(outcome_main_pop[o]);
+      outcome_miss_left[o] = miss_count - (INDEX_W + 1)'(outcome_miss_pop[o]);
+      outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
+                          && (outcome_miss_left[o] != '0 || outcome_park[o]);
+      outcome_main_entry[o] = main_entry;
+      if (outcome_main_pop[o] || main_count == '0) begin
+        outcome_main_entry[o] = (main_count == '0) ? cover_fields(arriving) : main_second;
+      end
+      outcome_miss_entry[o] = miss_entry;
+      if (outcome_miss_pop[o] || miss_count == '0) begin
+        outcome_miss_entry[o] = (miss_count == '0) ? main_entry : miss_second;
+      end
+      outcome_entry[o] = outcome_select[o] ? outcome_miss_entry[o] : outcome_main_entry[o];
+      outcome_valid[o] = !reset && (outcome_select[o] ? (outcome_miss_left[o] != '0 || outcome_park[o])
+                                                      : (outcome_main_left[o] != '0 || cmd_valid_q));
+    end
+    if (cover_taken) begin
+      cover_entry_next = outcome_entry[2];
+      cover_valid_next = outcome_valid[2];
+    end else if (main_park) begin
+      cover_entry_next = outcome_entry[1];
+      cover_valid_next = outcome_valid[1];
+    end else begin
+      cover_entry_next = outcome_entry[0];
+      cover_valid_next = outcome_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cover_entry <= cover_entry_next;
+    cover_valid <= cover_valid_next;
+  end
+
   assign cover_key = select_miss ? miss_key : main_key;
-  assign cover_valid = select_miss ? miss_valid : main_valid;
 
   // Register the command at the pool pointer
   // Its coverage result is taken from the queue one cycle after the coverage
@@ -511,25 +587,6 @@ module fru_bank
   assign head_control = queue_control[head_next_index];
   assign ready_after = pool_count - (INDEX_W + 1)'(pool_taken);
 
-  // Find the slot of the beat's last granule before the head is registered
-  logic [2:0] head_rotation;
-  logic [7:0] head_in_range;
-  logic [2:0] head_last_order;
-
-  always_comb begin
-    head_rotation = head_control.beat_granule[2:0];
-    for (int s = 0; s < 8; s++) begin
-      head_in_range[s] = head_control.mask[s] && head_control.beat_granule[12:8] == 5'd0
-                         && (3'(s) >= head_rotation || head_control.beat_granule[7:3] != 5'd31);
-    end
-    head_last_order = 3'd0;
-    for (int j = 0; j < 8; j++) begin
-      if (head_in_range[3'(j) + head_rotation]) begin
-        head_last_order = 3'(j);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -554,7 +611,7 @@ module fru_bank
       first: head_control.first,
       last: head_control.last,
       mask: head_control.mask,
-      end_slot: head_rotation + head_last_order
+      end_slot: head_control.end_slot
     };
     head_side <= queue_side[head_next_index];
   end
@@ -822,7 +879,7 @@ module fru_bank
 
   // Pool stage
   logic [61:0] evasion_record;
-  logic         alert_evasion_valid;
+  logic         alert_evasion_waiting;
   logic         pool_alert_room;
   logic [3:0]   pool_ce;
   logic [3:0]   pool_we;
@@ -890,7 +947,7 @@ module fru_bank
     .job_query_set(job_query_set),
     .job_query_evasion(job_query_evasion),
     .alert_room(pool_alert_room),
-    .alert_evasion_valid(alert_evasion_valid),
+    .alert_evasion_waiting(alert_evasion_waiting),
     .alert_evasion_record(evasion_record),
     .pool_ce(pool_ce),
     .pool_we(pool_we),
@@ -955,26 +1012,23 @@ module fru_bank
   // Alerts: coverage stage first, then the pool stage's byte differences
   logic [61:0] command_record;
   logic [61:0] no_room_record;
-  logic        command_push;
-  logic        no_room_push;
 
-  assign command_push = cover_taken && alert_command_valid;
-  assign no_room_push = cover_taken && alert_no_room_valid;
   assign command_record = {alert_command_type, cover_entry.set, cover_entry.generation, cover_entry.policy,
                            cover_entry.frag_offset, 3'b000, cover_key};
   assign no_room_record = {ALERT_NO_ROOM, cover_entry.set, cover_entry.generation, cover_entry.policy,
                            cover_entry.frag_offset, 3'b000, cover_key};
-  assign pool_alert_room = alert_room > 3'(command_push) + 3'(no_room_push);
 
   fru_bank_alerts u_alerts (
     .clk(clk),
     .reset(reset),
-    .push0_valid(command_push),
-    .push0_record(command_record),
-    .push1_valid(no_room_push),
-    .push1_record(no_room_record),
-    .push2_valid(alert_evasion_valid),
-    .push2_record(evasion_record),
+    .cover_take(cover_taken),
+    .command_valid(alert_command_valid),
+    .command_record(command_record),
+    .no_room_valid(alert_no_room_valid),
+    .no_room_record(no_room_record),
+    .evasion_waiting(alert_evasion_waiting),
+    .evasion_record(evasion_record),
+    .evasion_room(pool_alert_room),
     .room(alert_room),
     .alert_valid(verdict_alert_valid),
     .alert_data(verdict_alert_data)
@@ -1023,6 +1077,15 @@ module fru_bank
   endproperty
 
   assert property (verdict_in_time);
+
+  // The stage's own register holds the head that select_miss chooses
+  property cover_register_follows;
+    @(posedge clk) disable iff (reset || !verdict_check_armed)
+      cover_valid == (select_miss ? miss_valid : main_valid)
+      && cover_entry == (select_miss ? miss_entry : main_entry);
+  endproperty
+
+  assert property (cover_register_follows);
 `endif
 
   // Release reports, sent against credits

@@ -6,13 +6,17 @@ module fru_bank_alerts
   input  logic        clk,
   input  logic        reset,
 
-  // Up to three records a cycle, in this order
-  input  logic        push0_valid,
-  input  logic [61:0] push0_record,
-  input  logic        push1_valid,
-  input  logic [61:0] push1_record,
-  input  logic        push2_valid,
-  input  logic [61:0] push2_record,
+  // Records of the coverage stage, queued when it takes its command
+  input  logic        cover_take,
+  input  logic        command_valid,
+  input  logic [61:0] command_record,
+  input  logic        no_room_valid,
+  input  logic [61:0] no_room_record,
+
+  // Evasion record of the pool stage, queued behind them when room is left
+  input  logic        evasion_waiting,
+  input  logic [61:0] evasion_record,
+  output logic        evasion_room,
   output logic [2:0]  room,
 
   // One record a cycle to the pins
@@ -27,17 +31,45 @@ module fru_bank_alerts
   logic [INDEX_W:0]   count;
 
   // Place the pushes behind the waiting records
-  logic [INDEX_W-1:0] place1;
-  logic [INDEX_W-1:0] place2;
-  logic [INDEX_W:0]   pushes;
+  // The places and the evasion push are formed for both outcomes of the
+  // coverage stage, and its late take only selects one of them.
+  logic [INDEX_W-1:0] tail;
+  logic [1:0]         cover_pushes;
+  logic [INDEX_W-1:0] no_room_place;
+  logic [INDEX_W-1:0] taken_evasion_place;
+  logic               taken_evasion;
+  logic               idle_evasion;
+  logic [INDEX_W:0]   taken_pushes;
+  logic [INDEX_W:0]   idle_pushes;
   logic               pop;
 
   always_comb begin
     pop = count != '0;
-    place1 = INDEX_W'(count) + INDEX_W'(push0_valid);
-    place2 = place1 + INDEX_W'(push1_valid);
-    pushes = (INDEX_W + 1)'(push0_valid) + (INDEX_W + 1)'(push1_valid) + (INDEX_W + 1)'(push2_valid);
     room = 3'(ALERT_ENTRIES) - 3'(count);
+    tail = head + INDEX_W'(count);
+    cover_pushes = 2'(command_valid) + 2'(no_room_valid);
+    no_room_place = tail + INDEX_W'(command_valid);
+    taken_evasion_place = tail + INDEX_W'(cover_pushes);
+    taken_evasion = evasion_waiting && room > 3'(cover_pushes);
+    idle_evasion = evasion_waiting && room != 3'd0;
+    taken_pushes = (INDEX_W + 1)'(cover_pushes) + (INDEX_W + 1)'(taken_evasion);
+    idle_pushes = (INDEX_W + 1)'(idle_evasion);
+    evasion_room = cover_take ? room > 3'(cover_pushes) : room != 3'd0;
+  end
+
+  // Write enables and data choice of each place
+  logic [ALERT_ENTRIES-1:0] taken_write;
+  logic [ALERT_ENTRIES-1:0] idle_write;
+  logic [ALERT_ENTRIES-1:0] taken_evasion_here;
+  logic [ALERT_ENTRIES-1:0] no_room_here;
+
+  always_comb begin
+    for (int e = 0; e < ALERT_ENTRIES; e++) begin
+      no_room_here[e] = no_room_valid && no_room_place == INDEX_W'(e);
+      taken_evasion_here[e] = taken_evasion && taken_evasion_place == INDEX_W'(e);
+      taken_write[e] = (command_valid && tail == INDEX_W'(e)) || no_room_here[e] || taken_evasion_here[e];
+      idle_write[e] = idle_evasion && tail == INDEX_W'(e);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -52,19 +84,21 @@ module fru_bank_alerts
         alert_data <= {records[head][61:58], 2'b00, records[head][57:0]};
         head <= head + 1'b1;
       end
-      count <= count + pushes - (INDEX_W + 1)'(pop);
+      count <= count + (cover_take ? taken_pushes : idle_pushes) - (INDEX_W + 1)'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push0_valid) begin
-      records[INDEX_W'(head + INDEX_W'(count))] <= push0_record;
-    end
-    if (push1_valid) begin
-      records[head + place1] <= push1_record;
-    end
-    if (push2_valid) begin
-      records[head + place2] <= push2_record;
+    for (int e = 0; e < ALERT_ENTRIES; e++) begin
+      if (cover_take ? taken_write[e] : idle_write[e]) begin
+        if (!cover_take || taken_evasion_here[e]) begin
+          records[e] <= evasion_record;
+        end else if (no_room_here[e]) begin
+          records[e] <= no_room_record;
+        end else begin
+          records[e] <= command_record;
+        end
+      end
     end
   end
 

@@ -52,38 +52,61 @@ module fru_bank_free_pages (
   end
 
   // Ready queue
+  // The coverage stage's take count is late, so the next state is formed for
+  // each count and the count only selects one.
   logic [7:0] ready_page [READY];
   logic [2:0] count;
-  logic [2:0] kept;
   logic       push0;
   logic       push1;
+  logic [3:0] push0_after;
+  logic [3:0] push1_after;
+  logic [2:0] kept [4];
+  logic [2:0] count_after [4];
+  logic [7:0] ready_after [4][READY];
 
   always_comb begin
-    kept = count - {1'b0, take_count};
-    push0 = found[0] && kept < 3'(READY);
-    push1 = found[1] && (kept + 3'(push0)) < 3'(READY);
+    for (int t = 0; t < 4; t++) begin
+      kept[t] = count - 3'(t);
+      push0_after[t] = found[0] && kept[t] < 3'(READY);
+      push1_after[t] = found[1] && (kept[t] + 3'(push0_after[t])) < 3'(READY);
+      count_after[t] = kept[t] + 3'(push0_after[t]) + 3'(push1_after[t]);
+      for (int i = 0; i < READY; i++) begin
+        ready_after[t][i] = ready_page[i];
+        if (3'(i + t) < count) begin
+          ready_after[t][i] = ready_page[2'(i + t)];
+        end
+        if (push0_after[t] && kept[t][1:0] == 2'(i)) begin
+          ready_after[t][i] = found_page[0];
+        end
+        if (push1_after[t] && 2'(kept[t] + 3'(push0_after[t])) == 2'(i)) begin
+          ready_after[t][i] = found_page[1];
+        end
+      end
+    end
+    push0 = push0_after[take_count];
+    push1 = push1_after[take_count];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 3'd0;
     end else begin
-      count <= kept + 3'(push0) + 3'(push1);
+      count <= count_after[take_count];
     end
     for (int i = 0; i < READY; i++) begin
-      if (3'(i) + {1'b0, take_count} < count) begin
-        ready_page[i] <= ready_page[2'(3'(i) + {1'b0, take_count})];
-      end
-    end
-    if (push0) begin
-      ready_page[kept[1:0]] <= found_page[0];
-    end
-    if (push1) begin
-      ready_page[2'(kept + 3'(push0))] <= found_page[1];
+      ready_page[i] <= ready_after[take_count][i];
     end
   end
 
   // Bitmap and group flags
+  logic [8:0] free_after [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      free_after[t] = free_count + 9'(free_valid) - 9'(t);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bitmap <= '1;
@@ -103,7 +126,7 @@ module fru_bank_free_pages (
         bitmap[free_page] <= 1'b1;
         group_free[free_page[7]][free_page[6:4]] <= 1'b1;
       end
-      free_count <= free_count + 9'(free_valid) - 9'(take_count);
+      free_count <= free_after[take_count];
     end
   end
 

@@ -165,15 +165,26 @@ module fru_bank_job
   end
 
   // Lowest page still to visit
-  logic       left_any;
-  logic [4:0] left_first;
+  // Each page tests the pages below it on its own, and the page to free is an
+  // AND-OR of the one-hot choice, so that no priority chain runs into the
+  // write buffer's drop compare.
+  logic        left_any;
+  logic [31:0] left_onehot;
+  logic [4:0]  left_first;
+  logic [7:0]  left_first_page;
 
   always_comb begin
     left_any = |pages_left;
     left_first = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (pages_left[i]) begin
-        left_first = 5'(i);
+    left_first_page = 8'd0;
+    for (int i = 0; i < 32; i++) begin
+      left_onehot[i] = pages_left[i] && (pages_left & ((32'd1 << i) - 32'd1)) == 32'd0;
+    end
+    left_onehot[0] = pages_left[0] || !left_any;
+    for (int i = 0; i < 32; i++) begin
+      if (left_onehot[i]) begin
+        left_first = left_first | 5'(i);
+        left_first_page = left_first_page | pages[8 * i +: 8];
       end
     end
   end
@@ -257,7 +268,7 @@ module fru_bank_job
     read_request = force_valid && !force_busy;
     free_valid = (phase == PHASE_FREE && !compare_active && left_any)
                  || (phase == PHASE_SEGMENT && page_loaded && segment_mask == 8'd0);
-    free_page = (phase == PHASE_FREE) ? pages[{left_first, 3'b000} +: 8] : force_page;
+    free_page = (phase == PHASE_FREE) ? left_first_page : force_page;
     drop_valid = free_valid;
     drop_page = free_page;
     event_request = phase == PHASE_EVENT;

@@ -70,7 +70,7 @@ module fru_bank_pool
 
   // Evasion alerts
   input  logic           alert_room,
-  output logic           alert_evasion_valid,
+  output logic           alert_evasion_waiting,
   output logic [61:0]    alert_evasion_record,
 
   // Pool macros, quarter q of page p at macro q address p
@@ -478,7 +478,7 @@ module fru_bank_pool
   end
 
   // Queue the alert of a compared beat that differed
-  assign alert_evasion_valid = report_valid && alert_room;
+  assign alert_evasion_waiting = report_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
