@@ -274,33 +274,62 @@ module fru_bank_write_buffer #(
   end
 
   // Pick: forced quarters, then complete ones, then reads, then lone halves of a nearly full side
-  logic [2 * HALVES-1:0] class_forced;
-  logic [2 * HALVES-1:0] class_complete;
-  logic [2 * HALVES-1:0] class_read;
-  logic [2 * HALVES-1:0] class_open;
-  logic [2 * HALVES-1:0] candidates;
+  // Each class finds its own lowest quarter, page and macro, and the class
+  // order only selects among them, so that the drain register's page does
+  // not wait for the class test ahead of the search. A side without pressure
+  // has no open halves, so the last class needs no test of its own.
+  localparam int CLASSES = 4;
+
+  logic [2 * HALVES-1:0] class_halves [CLASSES];
+  logic [CLASSES-1:0]    class_any;
+  logic [2 * HALVES-1:0] class_pick [CLASSES];
+  logic [1:0]            class_quarter [CLASSES];
+  logic [7:0]            class_page [CLASSES];
   logic [2 * HALVES-1:0] pick;
   logic                  pick_valid;
+  logic [1:0]            pick_quarter;
+  logic [7:0]            pick_page;
 
   always_comb begin
-    class_forced = {high_forced & high_ready, low_forced & low_ready};
-    class_complete = {high_complete & high_ready, low_complete & low_ready};
-    class_read = {high_stored & ~high_complete & high_ready, low_stored & ~low_complete & low_ready};
-    class_open = {~high_stored & ~high_complete & high_ready & {HALVES{high_pressure}},
-                  ~low_stored & ~low_complete & low_ready & {HALVES{low_pressure}}};
-    if (|class_forced) begin
-      candidates = class_forced;
-    end else if (|class_complete) begin
-      candidates = class_complete;
-    end else if (|class_read) begin
-      candidates = class_read;
-    end else if (pressure) begin
-      candidates = class_open;
-    end else begin
-      candidates = '0;
+    class_halves[0] = {high_forced & high_ready, low_forced & low_ready};
+    class_halves[1] = {high_complete & high_ready, low_complete & low_ready};
+    class_halves[2] = {high_stored & ~high_complete & high_ready, low_stored & ~low_complete & low_ready};
+    class_halves[3] = {~high_stored & ~high_complete & high_ready & {HALVES{high_pressure}},
+                       ~low_stored & ~low_complete & low_ready & {HALVES{low_pressure}}};
+    for (int c = 0; c < CLASSES; c++) begin
+      class_any[c] = |class_halves[c];
+      class_pick[c] = class_halves[c] & ~(class_halves[c] - 1'b1);
+      class_quarter[c] = 2'd0;
+      class_page[c] = 8'd0;
+      for (int i = 0; i < HALVES; i++) begin
+        if (class_pick[c][i]) begin
+          class_quarter[c] = class_quarter[c] | low_quarter_q[i];
+          class_page[c] = class_page[c] | low_page_q[i];
+        end
+        if (class_pick[c][HALVES + i]) begin
+          class_quarter[c] = class_quarter[c] | high_quarter_q[i];
+          class_page[c] = class_page[c] | high_page_q[i];
+        end
+      end
     end
-    pick = candidates & ~(candidates - 1'b1);
-    pick_valid = |candidates;
+    if (class_any[0]) begin
+      pick = class_pick[0];
+      pick_quarter = class_quarter[0];
+      pick_page = class_page[0];
+    end else if (class_any[1]) begin
+      pick = class_pick[1];
+      pick_quarter = class_quarter[1];
+      pick_page = class_page[1];
+    end else if (class_any[2]) begin
+      pick = class_pick[2];
+      pick_quarter = class_quarter[2];
+      pick_page = class_page[2];
+    end else begin
+      pick = class_pick[3];
+      pick_quarter = class_quarter[3];
+      pick_page = class_page[3];
+    end
+    pick_valid = |class_any;
   end
 
   // Gather the picked quarter: its low half, its high half, or both
@@ -318,8 +347,6 @@ module fru_bank_write_buffer #(
   logic              pick_lone_merge;
   logic [HALVES-1:0] merge_low_owner;
   logic [HALVES-1:0] merge_high_owner;
-  logic [1:0]        pick_quarter;
-  logic [7:0]        pick_page;
 
   always_comb begin
     pick_low = pick[HALVES-1:0];
@@ -338,18 +365,6 @@ module fru_bank_write_buffer #(
     pick_merge = |(pick_low & merge_low_owner) || |(pick_high & merge_high_owner);
     pick_lone_merge = |(pick_low & merge_low_owner) || |(pick_own_high & merge_high_owner);
     pick_read = !pick_pair && !pick_lone_merge && (|(pick_low & low_stored) || |(pick_own_high & high_stored));
-    pick_quarter = 2'd0;
-    pick_page = 8'd0;
-    for (int i = 0; i < HALVES; i++) begin
-      if (pick_low[i]) begin
-        pick_quarter = pick_quarter | low_quarter_q[i];
-        pick_page = pick_page | low_page_q[i];
-      end
-      if (pick_own_high[i]) begin
-        pick_quarter = pick_quarter | high_quarter_q[i];
-        pick_page = pick_page | high_page_q[i];
-      end
-    end
   end
 
   // Issue the drain register when its macro is free
