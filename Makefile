@@ -100,8 +100,10 @@ $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/$(2).digest
 $(BUILD)/$(1)/$(5): private export STAGE_INPUT = $(4)
 endef
 
-# Levels whose routed layout gets a hold repair after extraction
-ECO_LEVELS := hvar_fru
+# Levels whose routed layout gets a repair after extraction, and its script
+ECO_LEVELS := hvar_fru fru_bank
+ECO_SCRIPT_hvar_fru := eco_hold
+ECO_SCRIPT_fru_bank := eco_setup
 
 # Stages from the clock tree on time both corners, and behind the tree the
 # constraints count port budgets from the mean clock arrival
@@ -158,8 +160,8 @@ $(call layout_stage,$(1),5_1_global_route,global_route,$(BUILD)/$(1)/4_2_repair.
 $(call layout_stage,$(1),5_2_detail_route,detail_route,$(BUILD)/$(1)/5_1_global_route.odb,5_2_detail_route.odb)
 $(call layout_stage,$(1),5_3_fill,fill,$(BUILD)/$(1)/5_2_detail_route.odb,5_3_fill.odb)
 
-# Hold repair on the routed layout, where a level asks for it
-$(call layout_stage,$(1),5_4_eco,eco_hold,$(BUILD)/$(1)/5_3_fill.odb,5_4_eco.odb)
+# Repair on the routed layout, where a level asks for it
+$(call layout_stage,$(1),5_4_eco,$(or $(ECO_SCRIPT_$(1)),eco_hold),$(BUILD)/$(1)/5_3_fill.odb,5_4_eco.odb)
 
 # Final database, checks and GDS
 $(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb),reports/6_summary.txt)

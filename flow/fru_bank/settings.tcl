@@ -53,6 +53,13 @@ set clock_max_skew 40
 set hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Routed repair
+# Setup is repaired 5 ps past the limit on the extracted wires. Hold is
+# padded to 7 ps, because flat timing at the top reads a block's hold 4 to
+# 6 ps worse than the block alone.
+set eco_setup_margin 5
+set eco_hold_margin 7
+
 # Global route
 set route_adjustments [list M2-M3 0.25 M4-$top_layer 0.15]
 
