@@ -1063,13 +1063,22 @@ module fru_bank
 
   // A beat of a cached context leaves its verdict within the limit
 `ifndef SYNTHESIS
-  // Arm the check at the first reset, because a simulation that starts from
-  // random register contents shows nothing meaningful before reset has acted.
-  bit verdict_check_armed = 1'b0;
+  // Arm the checks once reset has been held for 4 cycles
+  // From a random start the reset registers can hold a short low run of their
+  // own before the real reset arrives. A core reset lasts at least 4 cycles at
+  // the pin, and so at every register it reaches.
+  bit [2:0] reset_cycles = '0;
+  bit       verdict_check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      verdict_check_armed <= 1'b1;
+    if (reset) begin
+      if (reset_cycles != 3'd4)
+        reset_cycles <= reset_cycles + 3'd1;
+      if (reset_cycles == 3'd3)
+        verdict_check_armed <= 1'b1;
+    end else begin
+      reset_cycles <= '0;
+    end
   end
 
   property verdict_in_time;
