@@ -39,7 +39,10 @@ missing input, an unread report, a crash or a time-out fails the check.
 ``make checks`` runs every check of every level and fails if any fails.
 ``make checks-LEVEL`` runs those of one level. The checks read
 ``LEVEL/6_final.v``, ``LEVEL/6_final.def`` and ``LEVEL/6_final.spef`` (or
-``6_final_slow.spef`` and ``6_final_fast.spef``) under ``build/``. You can
+``6_final_slow.spef`` and ``6_final_fast.spef``) under ``build/``. Make
+extracts ``6_final.spef`` from ``6_final.odb`` with the kit's rules
+(``scripts/extract_spef.tcl``) when it is missing or older than the layout,
+and never rebuilds a layout. You can
 point them at another build folder with ``CHECK_INPUT=FOLDER`` and at
 another stage with ``CHECK_STAGE=3_place``. With ``CHECK_SIGNOFF=PREFIX``
 they take each level's netlist, layout and parasitics from its sign-off run
@@ -233,6 +236,12 @@ made under ``build/bad/`` from the placed databases.
    * - clocks
      - placed context netlist with placement parasitics, no tree
      - ``clk drives 1636 sinks with no clock tree between``
+   * - parasitics
+     - a build folder without the top's layout
+     - ``missing or empty file build/bad/hvar_fru/6_final.odb``
+   * - parasitics
+     - a top layout file holding text
+     - ``odb file build/bad/hvar_fru/6_final.odb is invalid: not an OpenROAD database file``
 
 Development tree
 ----------------

@@ -339,3 +339,94 @@ but setup repair and threshold swaps in place of the hold padding, took
 setup to -111.8 ps (TNS -196,443 ps) with hold unchanged at +5.2 ps and no
 router violation left. It resized cells and added one. This round is not
 in the flow, and no sign-off run judged it.
+
+Flat clock and timing of e5932f3
+--------------------------------
+
+The project's flat checks ran on the routed levels of e5932f3 (the top, the
+bank and the context partition of that build, each extracted with the kit's
+rules by ``make checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - top's registers of ``clk``
+     - 399.5 to 430.8 ps
+     - 228.4 to 272.6 ps
+   * - registers of the banks
+     - 397.3 to 523.6 ps
+     - 235.2 to 324.2 ps
+   * - registers of the context partition
+     - 475.8 to 502.4 ps
+     - 292.1 to 309.9 ps
+   * - core skew over all levels (limit 100 ps)
+     - 126.4 ps, fails
+     - 95.9 ps
+   * - facing pairs over 10 ps
+     - 4,366 of 6,129, worst -100.4 ps
+     -
+   * - port registers (``alert_*``, ``in_*``, ``out_*``)
+     - 401.6 to 430.7 ps
+     -
+   * - flat setup, func
+     - -39.0 ps at ``u_ingress.taken_later[8]``
+     - +147.4 ps
+   * - flat hold, func
+     - -23.6 ps at ``out_data[444]``
+     - -28.4 ps at ``out_data[324]``
+   * - worst slack across a partition boundary
+     - setup +32.7 ps, hold +34.3 ps
+     - hold +10.9 ps (``u_context``)
+
+By partition, ``u_bank1`` sits with the top and ``u_bank2`` 15 ps later,
+while ``u_bank0`` comes 46 ps, ``u_context`` 76 ps and ``u_bank3`` 90 ps
+after the top's registers. The flat run times the port budgets from the mean
+arrival over every level's registers, which the partitions' late registers
+lift, so its output hold misses are not those of sign-off, which takes the
+mean over the top's own registers.
+
+Clock plan trials
+-----------------
+
+Three trials on the netlist and partitions of e5932f3, with the flow's
+clock stage changed in the working tree, looked for a tree with the port
+registers at 300 ps. None was kept.
+
+The top's tree reaches 367 to 410 ps because the alert queue's six clock
+gates stand in its fence, 250 um north of the port at the far end of the
+channel, while their registers are placed in the strip: the scan swap makes
+new instances, which leave the fence's group. Every register of the top
+waits for that branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree (slow)
+     - Result
+   * - queue's registers held in the fence (group kept across the scan swap), with the chains of the next trial
+     -
+     - global route: 14,643 gcell edges over capacity, up to 1059% at the channel's mouth
+   * - queue's gates and registers in the strip; chains of buffers (``insert_buffer -load_pins``) delay the top's registers that face a late partition toward it
+     - 294.2 ps mean before the chains, port registers 297.0 ps mean
+     - behind the tree, setup -75.1 ps (``u_bank3`` scan out in func mode); global route: setup -384.0 ps, 1,461 edges over capacity
+   * - queue in the strip; the tree padded as a whole to the mean of the partitions' registers, the near partitions' trunks to the same
+     - top 437.7 ps, partitions 424.8 to 462.3 ps
+     - global route: setup -405.8 ps (``u_command_relay`` to ``u_bank3``), 21 edges over capacity
+
+The partitions' registers cannot come before their trunks and views allow:
+the banks' views give a mean insertion of 289.5 ps and the context's
+272.3 ps, and the trunks reach the pins at 75 to 185 ps, so the partitions'
+registers are clocked at 366 to 463 ps at the earliest. Sign-off holds the
+port registers within 5% of the period (42.65 ps) of the mean arrival of the
+top's registers, so port registers at 300 ps need the whole top near 300 ps,
+and the registers across every boundary then differ by 66 to 163 ps. The
+command paths into the far banks rely on the partitions' later clock: with
+the top padded to the partitions, the paths from the command relay into
+``u_bank3`` missed by 406 ps at global route. The clock stage is therefore
+as at e5932f3, and the specification's plan needs partitions whose trees
+are about 100 ps shorter, or registers for the far banks' command bus
+beside them.

@@ -126,3 +126,75 @@ sign-off runs on their DEF and GDS. No ECO was run. The command bus and the cloc
 register stage under each bank) or on the tree (port registers at 300 ps
 with the partitions' trees shortened to match), which this pass did not
 take.
+
+Router markers at u_bank3
+-------------------------
+
+The whole run of e5932f3 failed LVS on two shorts (``net13208`` to
+``net47505`` on M2, ``net43312`` to ``net47084`` on M6), where the hold
+stage's route had left two markers. The first detailed route of that top
+had left 47, all within 14 um of the south-west corner of ``u_bank3``:
+
+.. code-block:: text
+
+   Violations left: 11 Short on M2, 8 Lef58EolKeepOut on M2, 5 Lef58EolKeepOut on M4, 5 Lef58SpacingEndOfLine on M2, 5 Short on M6, ...
+     6 at ( 476.42 43.68 ) - ( 477.10 44.38 ): more nets than tracks
+     5 at ( 476.13 42.16 ) - ( 476.49 42.48 ): more nets than tracks
+
+The strip below the west part of ``u_bank3`` is the most crowded place of
+the top's global route (the reserve report of e5932f3 has over 100 gcell
+edges over their share there). Over 2,200 nets have wires there, most of
+them segments of the repair's buffer chains that carry the command bus and
+the merge chain east. The hold stage's route, which takes up the wires of
+every net that its new cells cut, closed 45 of the 47 markers.
+
+Detailed route and the hold stage now route again around the markers that
+they leave, in up to three rounds (``flow/route_repair.tcl``): each round
+takes up the wires of every signal net whose global route passes within
+0.5 um of a marker, routes them again globally and then in detail. Taking
+up every net whose wire's bounding box came within 1 um took 1,437 to
+2,524 nets a round, mostly long nets that pass elsewhere, and left 62, 63
+and then 26 markers.
+
+.. list-table:: Top rebuilt from the netlist and partitions of e5932f3, 4 layout threads
+   :header-rows: 1
+
+   * - Stage
+     - e5932f3
+     - 918717c
+   * - first detailed route
+     - 47 markers
+     - 47 markers
+   * - after the route repair
+     -
+     - 0 (one round, 891 nets)
+   * - hold stage's route
+     - 2 markers
+     - 0
+   * - final: router DRC, wiring faults
+     - 2, 0
+     - 0, 0
+   * - final: setup WNS slow, hold WNS fast (ps)
+     - +7.9, +7.4
+     - +6.3, +7.4
+   * - hold cells, all repairs
+     - 8.77%
+     - 8.77%
+   * - sign-off lvs
+     - 2 shorts
+     - pass
+
+Up to global route both builds are the same to the picosecond. The repair
+round took 160 s at 4 threads.
+
+Hard placement blockages over the channels between the partitions, to keep
+the repairs' buffers out of their mouths (37 cells stood in the mouth west
+of ``u_bank3``), were tried and not kept: with them the global route's hold
+repair added 7,456 cells and the stage stopped at its gate (10.2% of the
+cell area), as the tree's first level took a 117 um wire that the global
+route made 100 ps long at the fast corner.
+
+A sign-off run limited to lvs (``--only lvs``) on the GDS of 918717c passed
+all seven items of the check, the two partitions traced to their pins and
+not inside; the run failed only on the open row for the two shorts, which
+is now removed.
