@@ -1,6 +1,6 @@
 # Repair of the router's markers
 
-# Rounds of repair, none where a level's settings ask for none
+# No rounds of repair where a level's settings give none
 if {![info exists route_repair_rounds]} {
   set route_repair_rounds 0
   set route_repair_margin 0.0
