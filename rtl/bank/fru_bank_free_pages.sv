@@ -72,8 +72,10 @@ module fru_bank_free_pages (
       count_after[t] = kept[t] + 3'(push0_after[t]) + 3'(push1_after[t]);
       for (int i = 0; i < READY; i++) begin
         ready_after[t][i] = ready_page[i];
+        // Index by the wrapped sum, because a size cast of the signed sum stays
+        // signed, and places 2 and 3 would then be read as -2 and -1.
         if (3'(i + t) < count) begin
-          ready_after[t][i] = ready_page[2'(i + t)];
+          ready_after[t][i] = ready_page[(i + t) % READY];
         end
         if (push0_after[t] && kept[t][1:0] == 2'(i)) begin
           ready_after[t][i] = found_page[0];
