@@ -30,6 +30,7 @@ module hvar_fru_alerts import fru_pkg::*; (
   logic [SOURCES-1:0] hold_valid;
   logic [63:0]        hold_record [SOURCES];
   logic [SOURCES-1:0] moving;
+  logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] capture;
   logic [SOURCES-1:0] drop;
 
@@ -103,7 +104,6 @@ module hvar_fru_alerts import fru_pkg::*; (
   logic [SOURCES-1:0] last_grant;
   logic [SOURCES-1:0] after_last;
   logic [SOURCES-1:0] later;
-  logic [SOURCES-1:0] grant;
   logic               grant_found;
   logic               out_free;
 
