@@ -51,6 +51,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $delay_cells
 set eco_hold_area [expr {[cell_area] - $area_setup}]
+repair_slews
 
 # Place the new and resized cells, leaving the others where they are
 set locked {}

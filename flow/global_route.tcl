@@ -41,7 +41,7 @@ global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_r
 estimate_parasitics -global_routing
 stage_summary $reports/5_1_before.txt
 global_route -start_incremental
-repair_design
+repair_slews
 repair_timing -setup -skip_vt_swap
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set area_before [cell_area]
@@ -54,6 +54,11 @@ if {[info exists route_hold_margin]} {
 set_dont_use $delay_cells
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 set hold_area [expr {[cell_area] - $area_before}]
+
+# Give the hold cells' long wires a driver
+# A delay cell drives little, and one that hold repair puts at the start of a
+# long net, such as an SRAM input, breaks the slew limit.
+repair_slews
 detailed_placement
 clear_congestion
 global_route -end_incremental

@@ -46,3 +46,12 @@ set_dont_use $env(PNR_DONT_USE)
 set_opt_config -keep_sizing_vt 1
 source flow/$level/settings.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Repair slew and load with scan_en free
+# The functional case holds scan_en constant, which hides its tree from the
+# repair; the shift mode drives that net, so its slews count too.
+proc repair_slews {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
