@@ -17,15 +17,15 @@ fru_bank,wire_length_um,716282
 fru_context,bench_egress_beats_per_kcycle,914
 fru_context,bench_ingress_beats_per_kcycle,955
 fru_context,bench_verdict_latency_cycles,2
-fru_context,cell_area_um2,3254.53
+fru_context,cell_area_um2,3218.29
 fru_context,core_area_um2,21034.7
 fru_context,die_area_um2,21396.7
 fru_context,excepted_endpoints,0
 fru_context,exceptions,2
-fru_context,hold_slack_ns,0.007549
+fru_context,hold_slack_ns,0.006575
 fru_context,period_ns,0.853
-fru_context,power_mw,27.9696
-fru_context,setup_slack_ns,0.071668
+fru_context,power_mw,27.8118
+fru_context,setup_slack_ns,0.060984
 fru_context,synth_cells,16788
 fru_context,timed_endpoints,18774
-fru_context,wire_length_um,213652
+fru_context,wire_length_um,213314
