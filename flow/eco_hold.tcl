@@ -24,7 +24,7 @@ set area_before [cell_area]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $delay_cells
-repair_slews
+repair_slews eco_hold
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} {

@@ -51,7 +51,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $delay_cells
 set eco_hold_area [expr {[cell_area] - $area_setup}]
-repair_slews
+repair_slews eco_hold
 
 # Place the new and resized cells, leaving the others where they are
 set locked {}

@@ -41,7 +41,7 @@ global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_r
 estimate_parasitics -global_routing
 stage_summary $reports/5_1_before.txt
 global_route -start_incremental
-repair_slews
+repair_slews route
 repair_timing -setup -skip_vt_swap
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set area_before [cell_area]
@@ -58,7 +58,7 @@ set hold_area [expr {[cell_area] - $area_before}]
 # Give the hold cells' long wires a driver
 # A delay cell drives little, and one that hold repair puts at the start of a
 # long net, such as an SRAM input, breaks the slew limit.
-repair_slews
+repair_slews route_hold
 detailed_placement
 clear_congestion
 global_route -end_incremental

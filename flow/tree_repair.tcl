@@ -9,7 +9,7 @@ stage_summary $build/reports/4_2_before.txt
 # Repair slew and load, then setup at both corners
 # As at placement, cells keep their threshold voltage first, and only paths
 # that stay late may then swap to SLVT.
-repair_slews
+repair_slews tree
 repair_timing -setup -skip_vt_swap
 if {[sta::worst_slack -max] < 0} {
   set_opt_config -keep_sizing_vt 0

@@ -79,3 +79,6 @@ foreach vt {L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Slew repairs with scan_en free
+set slew_repair_steps {tree route route_hold eco_hold}

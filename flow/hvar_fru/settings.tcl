@@ -117,3 +117,10 @@ foreach vt {L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Slew repairs with scan_en free
+# None at the top. A repair after the hold cells strung weak buffers along
+# the strip's long nets (the relay to u_bank3 lost 280 ps at global route)
+# and crowded u_bank3's south-west corner, which the router then could not
+# clear (1,986 markers after the routed hold stage).
+set slew_repair_steps {}
