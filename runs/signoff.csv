@@ -2,18 +2,18 @@ name,figure,value
 fru_bank,bench_egress_beats_per_kcycle,914
 fru_bank,bench_ingress_beats_per_kcycle,955
 fru_bank,bench_verdict_latency_cycles,2
-fru_bank,cell_area_um2,14557.5
+fru_bank,cell_area_um2,14879.1
 fru_bank,core_area_um2,28892.3
 fru_bank,die_area_um2,29288.3
 fru_bank,excepted_endpoints,0
 fru_bank,exceptions,2
-fru_bank,hold_slack_ns,0.004446
+fru_bank,hold_slack_ns,0.008972
 fru_bank,period_ns,0.853
-fru_bank,power_mw,62.7353
-fru_bank,setup_slack_ns,-0.00457
-fru_bank,synth_cells,66330
-fru_bank,timed_endpoints,85138
-fru_bank,wire_length_um,716282
+fru_bank,power_mw,63.0057
+fru_bank,setup_slack_ns,0.028893
+fru_bank,synth_cells,66780
+fru_bank,timed_endpoints,86050
+fru_bank,wire_length_um,721588
 fru_context,bench_egress_beats_per_kcycle,914
 fru_context,bench_ingress_beats_per_kcycle,955
 fru_context,bench_verdict_latency_cycles,2
