@@ -282,6 +282,70 @@ buffers) and tie cells unannotated, so every run on this tree also fails
 with 203 to 3,798 drivers without parasitics. Extracted parasitics of a
 routed layout annotate them.
 
+Final layouts
+-------------
+
+``make checks`` on the final layouts of every level (partitions built at
+commit 0ce6fd3, top at 83574a2, RTL of fa973f3), with parasitics extracted
+from each routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - fru_context
+     - fru_bank
+     - hvar_fru (flat, every level)
+   * - scan shift
+     - pass, 4 chains, 4,247 flops
+     - pass, 4 chains, 20,576 flops
+     - pass, 24 chains, 104,446 flops
+   * - insertion, slow corner (at most 600 ps)
+     - pass
+     - pass
+     - pass, 524.9 ps at most
+   * - core skew over all levels (at most 100 ps)
+     - pass
+     - pass
+     - **fail**, 111.3 ps
+   * - facing pairs within 10 ps
+     - (no partition pins)
+     - (no partition pins)
+     - **fail**, 4,318 of 6,129 over 10 ps at the slow corner (worst
+       84.9 ps), 3,863 at the fast corner
+   * - flat setup and hold, func
+     - 
+     - 
+     - pass: setup +13.1 ps (slow), hold +7.0 ps (fast)
+   * - flat setup and hold, shift
+     - 
+     - 
+     - pass: hold +7.0 ps (fast), setup over 5 ns
+   * - SLVT share (at most 28%)
+     - 2.0%
+     - 11.7%
+     - 1.2% of the top's cells, 9.4% of the whole design
+   * - hold cells (under 10% of cell area)
+     - 4.39%
+     - 8.68%
+     - **fail**, 10.30% of the top's cell area
+   * - channels between partitions (at most 12 um)
+     - 
+     - 
+     - pass, 9.83 to 9.94 um
+   * - utilization over the core
+     - 37.2%
+     - 82.1%
+     - 66.1% (cells and macros of every level)
+
+The top's port registers come at 390 to 424 ps (mid arrival at the slow
+corner) by interface, against the specification's 300 ps, and the
+partitions' registers at 378 to 490 ps (u_bank1 earliest, 378 to 410 ps;
+u_context latest, 463 to 490 ps). The context partition's registers arrive
+latest, so its facing pairs with the top's steer registers differ most. The hold-cell share of the top is 9.85% by the flow's gate,
+which counts the growth of the cell area over each repair instead of the
+hold cells' own area.
+
 Not checked
 -----------
 

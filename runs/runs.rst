@@ -225,10 +225,40 @@ reserve. DRC is the router's own check of the final database.
      - 2
      - 12,841
      - 233,272 with fill
+   * - 0ce6fd3
+     - fru_context
+     - GDS
+     - +51.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,302
+     - 83,284 with fill
+   * - 0ce6fd3
+     - fru_bank
+     - GDS
+     - +20.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,980
+     - 164,135 with fill
+   * - 83574a2
+     - hvar_fru
+     - GDS
+     - +21.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,769
+     - 234,272 with fill
 
 The placement rows of 9fb8237, 7e7676a and adc0df3 ran at 4 layout threads, with the
 partitions' abstracts built from the bank and context RTL of 744d357, which those
-commits leave unchanged. Cells of the routed rows are counted before fill, but for the last three rows, which count the fill cells too. Those three ran at 8 threads after the fix of the stage settings (``signoff_runs.rst``, Integrated runs).
+commits leave unchanged. Cells of the routed rows are counted before fill, but for the last three rows, which count the fill cells too. Those three and the last three, the final layouts of the frozen RTL (``rtl_freeze.rst``), ran at 8 threads after the fix of the stage settings (``signoff_runs.rst``, Integrated runs). The final bank closes setup in its routed repair stage; the final top was built from the final partitions' views.
 
 The hvar_fru rows of a8fe2bc and 5fb9d26 stopped at the hold gate of the
 global route stage; 5fb9d26 carries the register stages of the command bus.

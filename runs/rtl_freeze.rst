@@ -1,0 +1,75 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit fa973f3. Every final layout, sign-off run and
+figure of this record comes from that RTL. A later change to ``rtl/`` needs
+a reason from a report, a review or a failing test, named in its commit.
+
+Changes that came after the first freeze
+----------------------------------------
+
+The freeze was first declared on a8d21a3. Two changes followed, each for a
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - d54bda3
+     - The bank's ready-page queue is read by the index ``(i + t) % READY``.
+     - Sign-off's gatesim and rtl checks of the bank. Synthesis read the
+       signed size cast ``2'(i + t)`` as -2 and -1 for places 2 and 3, kept
+       only two ready places, and every gate-level run failed on data.
+   * - fa973f3
+     - The alert queue declares ``grant`` ahead of its first use.
+     - A synthesis warning. The synthesized top is unchanged, byte for byte.
+
+Outline and sizes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Synthesized cells
+     - Registers
+   * - hvar_fru
+     - 594.0 x 297.0
+     - 176,418
+     - 35,889
+     - 17,895
+   * - fru_bank (four copies)
+     - 116.64 x 251.1
+     - 29,288
+     - 66,780
+     - 20,576
+   * - fru_context
+     - 85.212 x 251.1
+     - 21,397
+     - 16,788
+     - 4,247
+
+The die of the top, 0.176 mm2, holds the four banks and the context
+partition in a row along its north edge, and the top's strip along the south
+edge. The synthesized cells are those of the sign-off runs of the final
+layouts (``signoff_runs.rst``, Final runs); the top's count leaves the
+partitions out.
+
+What the freeze rests on
+------------------------
+
+* The bench passes all twelve runs on the RTL, on the synthesized netlists
+  and on the routed netlists, from three random starts and from all ones
+  (sign-off's bench and gatesim checks at every level).
+* Coverage from the bench: context 100% of lines and 98.9% of branches,
+  bank 99.3% and 97.6%, top 99.5% and 98.4% (sign-off coverage check).
+* The routed layouts of every level meet setup at the slow corner and hold at
+  the fast one in the flow's own timing and in sign-off's.
+* Open at the freeze: the bank's mutant count (23 of 30 against 26) and the
+  top's clock plan (``signoff/pending``). Neither calls for an RTL change: a
+  surviving mutant is answered by a better test, and the clock plan is a
+  matter of the trees.
