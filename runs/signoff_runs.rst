@@ -161,3 +161,95 @@ endpoints miss``
 
 The run was still going when these lines were taken; its other checks are
 not recorded here.
+
+Final runs
+----------
+
+The final layouts were built at 8 threads from the frozen RTL of fa973f3
+(``rtl_freeze.rst``): the partitions at commit 0ce6fd3 and the top at
+83574a2, from the partitions' final views. Each level was then judged by a
+whole run with ``--record``, which wrote ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fru_context
+     - fru_bank
+     - hvar_fru
+   * - Commit of the run
+     - 410a863
+     - 410a863
+     - 83574a2
+   * - Verdict
+     - SIGNOFF PASS
+     - FAIL: gatesim on a stale pending row; mutants open
+     - TOP_VERDICT
+   * - Setup slack, slow corner (ps)
+     - +61.0
+     - +28.9
+     - TOP_SETUP
+   * - Hold slack, fast corner (ps)
+     - +6.6
+     - +9.0
+     - TOP_HOLD
+   * - Mutants caught (bar 26 of 30; control 14 of 20)
+     - 28; 16
+     - 23; 18
+     - TOP_MUTANTS
+   * - Coverage, lines and branches (%)
+     - 100.0 and 98.9
+     - 99.3 and 97.6
+     - TOP_COVERAGE
+   * - IR drop (%)
+     - 0.27
+     - 0.51
+     - TOP_IR
+   * - Utilization (%)
+     - 37.2
+     - 82.1
+     - TOP_UTIL
+
+The context partition passed every check that applies to it:
+
+``SIGNOFF PASS fru_context``
+
+The bank passed 25 checks. Its gate-level runs all passed, and the check
+failed only because the pending row written before the fix still stood:
+
+``gatesim: fail pending/*: nothing fails under the pending row fru_bank:gatesim: remove the row``
+
+``mutants: 76.667 % (at least 85), 23 of 30 caught (0 others proved
+equivalent, 1 set aside)``
+
+With the row removed (commit 4bc526f), a second whole run of the bank gave
+BANK_RERUN.
+
+The bank's survivors, as the run lists them and as the bench was read for
+each: 1 and 29 change only the row cache's choice of victim, which the
+specification bounds for no parked command; 4 (an unused phase code) and 30
+(a run start that is always a covered granule) are equivalent under legal
+inputs; 6 needs three records in a bank's alert queue, which holds one at
+most in every run; 14 is redundant with the row stage's own range mask; 28
+was reached by a case, but the wrong partner bit had no visible effect.
+No test was found for them in this pass, and the row stays open.
+
+Two faults that only the sign-off showed were fixed before these runs. The
+bank's first run on the frozen RTL (a8d21a3) failed every gate-level run
+on data, and its rtl check found 15 registers whose next state differed:
+
+``registers: 15 of 20560 registers' next states differ from the RTL:
+u_free_pages.ready_page[0][1] ...``
+
+Synthesis had read a signed size cast as a negative index (fixed in
+d54bda3, ``rtl_freeze.rst``). The next run failed electrical on 24 scan
+enable pins and one hold cell:
+
+``slew/func/SS: 24 pins over; worst g_queue[4].u_entry_gate.u_icg/SE
+0.3946 ns (at most 0.32)``
+
+The functional constraints hold ``scan_en`` constant, so no repair after
+the scan stage saw its tree. The slew repairs of the partitions now lift
+that case (0ce6fd3). The same repair after the top's hold cells strung
+weak buffers along the strip (setup -183.4 ps, 1,986 router markers), so
+the top keeps its plain repairs (83574a2).
