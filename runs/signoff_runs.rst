@@ -1,6 +1,9 @@
 Sign-off runs
 =============
 
+The final runs, on the frozen RTL, are in the last section. The sections
+before it record the earlier runs.
+
 Each level was judged by a whole sign-off run on the routed DEF and GDS
 that commit d350fcc builds, and the top again on those of commit 1b67841,
 after the strap fix below and with the pending rows replaced. Every run
@@ -184,31 +187,31 @@ whole run with ``--record``, which wrote ``signoff.csv``.
    * - Verdict
      - SIGNOFF PASS
      - FAIL: gatesim on a stale pending row; mutants open
-     - TOP_VERDICT
+     - FAIL: slack on a stale pending row; ir; levels open
    * - Setup slack, slow corner (ps)
      - +61.0
      - +28.9
-     - TOP_SETUP
+     - +27.9
    * - Hold slack, fast corner (ps)
      - +6.6
      - +9.0
-     - TOP_HOLD
+     - +7.8
    * - Mutants caught (bar 26 of 30; control 14 of 20)
      - 28; 16
      - 23; 18
-     - TOP_MUTANTS
+     - 26; 16
    * - Coverage, lines and branches (%)
      - 100.0 and 98.9
      - 99.3 and 97.6
-     - TOP_COVERAGE
+     - 99.5 and 98.4
    * - IR drop (%)
      - 0.27
      - 0.51
-     - TOP_IR
+     - 2.75 (open)
    * - Utilization (%)
      - 37.2
      - 82.1
-     - TOP_UTIL
+     - 86.7
 
 The context partition passed every check that applies to it:
 
@@ -222,8 +225,10 @@ failed only because the pending row written before the fix still stood:
 ``mutants: 76.667 % (at least 85), 23 of 30 caught (0 others proved
 equivalent, 1 set aside)``
 
-With the row removed (commit 4bc526f), a second whole run of the bank gave
-BANK_RERUN.
+With the row removed (commit 4bc526f), a second whole run of the bank
+gave:
+
+``SIGNOFF OPEN fru_bank (not signed off): 27 passed; open: mutants``
 
 The bank's survivors, as the run lists them and as the bench was read for
 each: 1 and 29 change only the row cache's choice of victim, which the
@@ -253,3 +258,23 @@ the scan stage saw its tree. The slew repairs of the partitions now lift
 that case (0ce6fd3). The same repair after the top's hold cells strung
 weak buffers along the strip (setup -183.4 ps, 1,986 router markers), so
 the top keeps its plain repairs (83574a2).
+
+The top passed 26 checks, drc, lvs, routing, gatesim, mutants, clocks and
+electrical among them, with setup and hold met on its own paths and through
+the partitions' views. Its slack check failed only on the pending row that
+the bank's old miss had left (removed in 7099432), and its static drop
+missed at the context partition:
+
+``drop/VDD: 2.5241 % (at most 1.5), 17.7 mV at u_context (42.828, 170.37)``
+
+``drop/VSS: 2.7501 % (at most 1.5), 19.3 mV at u_context (42.636, 170.37)``
+
+``levels: fru_bank: build/signoff/fru_bank/report.json says FAIL``
+
+The drop is listed in ``signoff/pending`` (a44df7f). The banks' points drop
+8.0 mV at most; the context partition, whose supply pins are on M5, is fed
+only through the top's M6 straps at a 10.8 um pitch. With the current
+pending rows the top's verdict would be open on ir and levels; that run was
+not repeated. The DRC deck ran on 47 of the context partition's 234
+windows, 63 of the bank's 312 and 360 of the top's 1,800.
+
