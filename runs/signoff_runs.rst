@@ -278,3 +278,16 @@ pending rows the top's verdict would be open on ir and levels; that run was
 not repeated. The DRC deck ran on 47 of the context partition's 234
 windows, 63 of the bank's 312 and 360 of the top's 1,800.
 
+A CI trial on a fresh clone of 383ddf2, run beside other whole runs, caught
+25 of the top's 30 mutants, one below the bar, and failed. The draw was the
+same; mutant 9 (bit 7 of ``u_bank3.u_free_pages.group_free`` stuck at 0),
+which the whole run proved equivalent and replaced, stayed undecided within
+the proof's time there and counted as a survivor:
+
+``mutants: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+equivalent, 1 set aside)``
+
+Every other CI step of that trial passed (the partitions' mutant and
+coverage runs, the early checks, the flow through placement of the bank
+with its targets and scan shift). It took about 35 minutes.
+
