@@ -107,6 +107,11 @@ endef
 # Levels whose scan chains are stitched again by clock leaf behind the tree
 SCAN_REORDER_LEVELS := hvar_fru
 
+# Levels whose registers that face a partition get a clock ECO on the routed
+# layout, from the partitions' tables of port register arrivals
+FACING_CLOCK_LEVELS := hvar_fru
+PORT_CLOCKS_hvar_fru := $(foreach block,$(PARTITIONS),$(foreach corner,slow fast,$(BLOCKS_FROM)/$(block)/$(block)_port_clocks_$(corner).txt))
+
 # Levels whose routed layout gets a repair after extraction, and its script
 ECO_LEVELS := hvar_fru fru_bank
 ECO_SCRIPT_hvar_fru := eco_setup
@@ -115,7 +120,7 @@ ECO_SCRIPT_fru_bank := eco_setup
 # Stages from the clock tree on time both corners, and behind the tree the
 # constraints count port budgets from the mean clock arrival
 LATE_STAGE_FILES := flow/load_corners.tcl flow/summary.tcl flow/clock_report.tcl flow/partition_clock.tcl flow/route_repair.tcl
-late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_4_eco.odb reports/6_summary.txt
+late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_3_facing.odb 5_4_eco.odb reports/6_summary.txt
 built_tree_stages = $(filter-out 4_1_clock_tree.odb,$(late_stages))
 
 # Rules of one level
@@ -168,8 +173,12 @@ $(call layout_stage,$(1),5_1_global_route,global_route,$(BUILD)/$(1)/4_2_repair.
 $(call layout_stage,$(1),5_2_detail_route,detail_route,$(BUILD)/$(1)/5_1_global_route.odb,5_2_detail_route.odb)
 $(call layout_stage,$(1),5_3_fill,fill,$(BUILD)/$(1)/5_2_detail_route.odb,5_3_fill.odb)
 
+# Clock ECO of the facing registers, where a level asks for it
+$(if $(filter $(1),$(FACING_CLOCK_LEVELS)),$(call layout_stage,$(1),5_3_facing,facing_clock,$(BUILD)/$(1)/5_3_fill.odb,5_3_facing.odb))
+$(BUILD)/$(1)/5_3_facing.digest: $(PORT_CLOCKS_$(1))
+
 # Repair on the routed layout, where a level asks for it
-$(call layout_stage,$(1),5_4_eco,$(or $(ECO_SCRIPT_$(1)),eco_hold),$(BUILD)/$(1)/5_3_fill.odb,5_4_eco.odb)
+$(call layout_stage,$(1),5_4_eco,$(or $(ECO_SCRIPT_$(1)),eco_hold),$(BUILD)/$(1)/$(if $(filter $(1),$(FACING_CLOCK_LEVELS)),5_3_facing.odb,5_3_fill.odb),5_4_eco.odb)
 
 # Final database, checks and GDS
 $(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb),reports/6_summary.txt)
@@ -224,6 +233,10 @@ $(BUILD)/$(1)/$(1)_typical.lib: private export CELL_LIBS = $(TYPICAL_CELL_LIBS)
 $(BUILD)/$(1)/$(1)_fast.lib: private export CORNER = fast
 $(BUILD)/$(1)/$(1)_fast.lib: private export SDC_FILES = $(call sdc_func,$(1))
 $(BUILD)/$(1)/$(1)_fast.lib: private export CELL_LIBS = $(FAST_CELL_LIBS)
+# The view stage writes the table of its port registers' clock arrivals
+# beside each view
+$(BUILD)/$(1)/$(1)_port_clocks_%.txt: $(BUILD)/$(1)/$(1)_%.lib
+	@test -f $$@
 
 .PHONY: abstract-$(1) prove-$(1)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib

@@ -159,6 +159,32 @@ set eco_hold_margin 1
 # "Partition clock plan", Wide trunks).
 set eco_setup_margin 15
 
+# Clock ECO of the registers that face a partition, ahead of that repair
+# The specification bounds each facing pair at 20 ps at both corners. The
+# stage estimates a pair from the partition's own arrival at its register
+# (its table beside the timing view) added to the arrival at its pin, and
+# aims 2 ps inside the bound, for the new wires and the rest of the
+# difference from the flat check. A partition trunk's buffer or the clock
+# cells above a register may swap to SLVT; a register still over the bound
+# moves to the leaf of its own clock source, with a sink within the reach,
+# that brings its pairs closest, one register a leaf in each round (run
+# record "Partition clock plan", Facing clock ECO). On the release layout
+# of d010e1b, the flat check's arrival at the partitions' clock pins (its
+# arrival at their registers less theirs in the partitions' tables) came
+# 2.8 to 3.8 ps later than the top's own timing at the slow corner and
+# 1.6 to 2.2 ps later at the fast one; the estimate adds 3.2 and 1.8 ps.
+set facing_clock_bound 18.0
+set facing_clock_reach 10.0
+set facing_clock_leaf_limit 1
+set facing_clock_rounds 3
+set facing_clock_pin_offset {3.2 1.8}
+# The clock cells up to this many levels above a register may swap their
+# threshold voltage.
+set facing_clock_levels 3
+# A partition may be brought earlier while its earliest pair stays within
+# this much past the bound (ps); the top's swaps then close those pairs.
+set facing_clock_trunk_room 6.0
+
 # Global route
 set route_adjustments [list M2-M3 0.25 M4-$top_layer 0.15]
 
