@@ -152,12 +152,16 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 # The margin on the global routes is taken off, so extraction leaves a few
 # ends a few ps short of hold; they are padded to 1 ps on the routed layout.
 set eco_hold_margin 1
-# Setup is repaired there too, 15 ps past the limit. With the partitions'
-# registers clocked with the top's, the flat check's mean arrival came
-# 16.4 ps earlier, and the alert outputs, whose budget counts from it,
-# missed setup by 3.7 ps flat while the flow read +7.8 ps (run record
-# "Partition clock plan", Wide trunks).
-set eco_setup_margin 15
+# Setup is repaired there too, 45 ps past the limit. The output budgets
+# count from the register nearest the mean clock arrival, which the flat
+# check takes over every level and the flow over the top's registers alone.
+# With the facing clock ECO, a shift of that mean under 1 ps moved the flat
+# check's reference register 11.4 ps earlier, and the alert outputs,
+# repaired to +15 ps here, missed flat setup by 15.1 ps. Aimed 40 ps past
+# the limit they passed by 2.9 ps, 45 ps by 13.1 ps; at 50 ps the routed
+# repair left 42 routing violations (run record "Partition clock plan",
+# Facing clock ECO).
+set eco_setup_margin 45
 
 # Clock ECO of the registers that face a partition, ahead of that repair
 # The specification bounds each facing pair at 20 ps at both corners. The
