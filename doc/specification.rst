@@ -1782,8 +1782,11 @@ Top strip
 The top strip runs along the whole south edge, 45 µm tall. It holds the
 ingress, the aligner, the delay line and the steer at its west end, the merge
 chain along its length and the egress register at its east end. The alert
-queue stands at the north end of the channel between ``u_bank1`` and
-``u_bank2``, beside its pins. The bank bus
+queue's clock gates stand at the north end of the channel between
+``u_bank1`` and ``u_bank2``, beside its ports; its registers lie in the strip
+and its outputs run north along that channel. Held in the channel's north
+end, the registers overflowed global route (demand up to 11 times the
+tracks there), so the floorplan's region binds the gates alone. The bank bus
 (about 700 nets) and one beat of the merge chain (about 640 nets) run along
 it side by side, and each bank adds its alert and event nets, so the plan
 counted about 1,430 nets across the strip between two banks. The strip's

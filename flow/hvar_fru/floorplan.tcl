@@ -50,8 +50,12 @@ foreach {west east} $edges {
   }
 }
 
-# Hold the alert queue at the north end of the channel between banks 1 and 2
-# It reaches the north edge there, where its ports are.
+# Hold the alert queue's clock gates at the north end of the channel between
+# banks 1 and 2, where its ports are on the north edge
+# The flops leave the group when the scan swap makes them anew, and the
+# placer puts them in the strip. Kept in the group, they overflowed global
+# route (1117% of the tracks near the region; run record "Partition clock
+# plan", Facing clock ECO).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block alert_queue]
 odb::dbBox_create $region [expr {round($alert_west * $dbu)}] [expr {round($alert_south * $dbu)}] \
