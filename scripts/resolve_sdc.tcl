@@ -84,7 +84,7 @@ set target [open $name.sdc w]
 puts $target "# $level $mode mode, $corner corner"
 set channel [open $name.references w]
 if {[dict size $references] == 0} {
-  puts $target "# Port delays count from the clock edge at the clock pin, as sign-off times them in this mode."
+  puts $target "# Port delays count from the clock edge at the clock pin, as a tester times them;\n# the project's flat check judges this mode, which sign-off does not time."
   puts $channel [list clock_pin 0.0 0.0]
   puts "handoff: no reference pin, port delays count from the clock pin"
 } else {
