@@ -295,6 +295,121 @@ bank has, 15 ps past the limit: the flow reads +16.0 ps, the flat check
 +4.5 ps (``alert_data[41]``), with hold +4.8 ps at the fast corner, and
 the clocks stay as in H5 but for 0.1 ps.
 
+Facing clock ECO
+----------------
+
+The two facing pairs that H5 left over the 20 ps bound, and the 87 top
+registers whose pairs came within 3 ps of it, are closed by a clock ECO on
+the routed top (stage ``5_3_facing``, ``flow/facing_clock.tcl``), between
+the fill and the routed setup and hold repair.
+
+Estimate. Each partition's view stage now writes, for every corner, the
+late clock arrival at the registers behind its ports, counted from its
+clock pin. On the release layout the flat check's arrival at every such
+register equals that table plus one offset per partition instance, with no
+spread (1,427 bank and 439 context registers). The offset is the arrival at
+the partition's pin; the flat check reads it 2.8 to 3.8 ps later than the
+top's own timing on the views at the slow corner and 1.6 to 2.2 ps later at
+the fast one, and the stage adds 3.2 and 1.8 ps. Its estimate of each pair
+then lies within 0.6 ps of the flat check's.
+
+Mechanisms, in the order that the stage applies them:
+
+* A partition whose registers come later than the top's by more than the
+  bound has a buffer of its own trunk, between the first shared net and its
+  pin, swapped to its SLVT twin (same footprint, pins and wires), if its
+  earliest pair stays within 6 ps past the bound for the top's swaps to
+  close.
+* The clock cells up to three levels above each top register over the
+  bound (leaf buffers, branch buffers, clock gates) may swap to their SLVT
+  twin. Each swap is timed in place on the extracted wires and kept only
+  if no more registers below the cell end over the bound and the worst of
+  them gains 0.3 ps.
+* A register still over the bound moves to another leaf of its own clock
+  source with a sink within 10 um, the one that brings its pairs closest;
+  a leaf takes one such register a round. The two leaf nets are routed
+  again, and the next round is judged on the new wires. The last round
+  swaps alone.
+
+Trials, each a session of the stage on the fill database of the release
+layout, judged by the stage's estimate after its last route (registers
+with a pair over 18 / 19 / 20 ps; 34 / 6 / 2 before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Over 18 / 19 / 20 ps
+     - Finding
+   * - M1: moves alone, bound 16, reach 30 um, arrivals read as the moves
+       went
+     - 62 pairs over 20 ps in the flat check
+     - An opened net keeps no extracted wires, so each later move was
+       judged on wrong arrivals; 76 registers moved, most of them the wrong
+       way.
+   * - M2: moves alone, arrivals read before any move, bound 18, reach
+       10 um, one register a leaf
+     - 40 / 6 / 1
+     - The moved registers closed (22.4 to 13.1 ps), but a leaf routed
+       again moves its other sinks by up to 5 ps.
+   * - M3: M2 in three rounds
+     - 47 / 8 / 2
+     - Rounds chase the sinks that each new route moves.
+   * - S1: leaf buffers sized, then moves
+     - 112 after the first round
+     - A new size changes the parent's load and moves the sibling leaves
+       by about 5 ps; a new footprint also needs a new route of the parent.
+   * - V1: SLVT swaps of the clock cells, then moves (three rounds)
+     - 12 / 3 / 1
+     - Swaps keep every wire and time exactly; they close every pair whose
+       top register comes late (the merge stage under u_bank0, the relay
+       into u_bank2). The command relay's registers on one leaf stay up to
+       20.5 ps early against u_bank3 at the fast corner, which a swap
+       cannot close.
+   * - V2: V1 with the partition trunk swap (committed)
+     - 1 / 0 / 0, worst 18.3 ps
+     - One buffer of u_bank3's trunk swapped brings u_bank3 2.2 ps
+       earlier; its pairs with the merge stage then open to -23.6 ps, and
+       the top's swaps close them.
+
+Three more sessions of V1 with bound 17 or 19, reach 5 um or two rounds
+ended with the same registers over 19 ps and decided nothing.
+
+The committed stage makes 13 changes on the release layout: the trunk
+buffer; ten clock cells of the top to SLVT, five under the clock gate of
+the merge stage under u_bank0, three under that of the merge stage under
+u_bank3, and the command relay's leaf into u_bank2 with a branch buffer
+above it; and two relay registers moved to a later leaf. The flat clock check then passes at both
+corners: no facing pair over 20 ps, the worst +18.5 ps (u_bank3, fast) and
+-18.4 ps (u_context, fast); every partition's mean within 8.7 ps of the
+top's; core skew 45.1 ps slow, 41.1 ps fast; insertion at most 468.0 ps;
+port registers within -16.0 to +14.5 ps of the mean.
+
+Output budgets against the flat reference. The first build with the stage
+(routed repair 15 ps past the limit, as before) failed the flat timing
+check at the slow corner: ``alert_data[0]`` -15.1 ps, eleven alert outputs
+under zero, while the flow read +21.3 ps. The arrival at the outputs was
+unchanged; the required time was 11.4 ps earlier, because the flat
+reference, the register nearest the mean arrival over every level at both
+corners, moved from ``u_bank0/u_pool.u_write_buffer.g_half[18].high_q[16]``
+to ``u_bank2/u_pool.g_out[5].beat[260]`` when the top's mean moved by
+under 1 ps. The alert outputs run about 260 um from the south strip to
+their ports on the north edge through a string of small buffers. The
+routed repair was then aimed past the limit by 50 ps (the routed ECO left
+42 routing violations), 40 ps (flat +2.9 ps at ``alert_data[55]``) and
+45 ps (flat +13.1 ps, on ``u_bank2/u_coverage_ram.u_sram/wd_in[114]``;
+every alert output +13 ps or more). 45 ps is committed.
+
+The alert outputs are long because the alert queue's registers are not
+where the floorplan puts the queue. Its region at the north end of the
+channel between ``u_bank1`` and ``u_bank2`` holds only the queue's six clock
+gates: the scan swap makes every flop anew, and the new cells joined no
+group. A build that kept them in the group (and the repair at 45 ps)
+stopped at global route, with 20% of the die over capacity and demand up to
+1117% of the tracks near the region, and hold at -265.8 ps after the tree.
+The scan swap stays as it is, and the floorplan and the specification now
+say that the region binds the gates alone.
+
 Command relay into the far banks
 --------------------------------
 
