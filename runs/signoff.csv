@@ -32,16 +32,16 @@ fru_context,wire_length_um,213314
 hvar_fru,bench_egress_beats_per_kcycle,914
 hvar_fru,bench_ingress_beats_per_kcycle,955
 hvar_fru,bench_verdict_latency_cycles,2
-hvar_fru,cell_area_um2,11787.3
+hvar_fru,cell_area_um2,11785.8
 hvar_fru,core_area_um2,174498
 hvar_fru,die_area_um2,176418
 hvar_fru,excepted_endpoints,2780
 hvar_fru,exceptions,14
-hvar_fru,hold_slack_ns,0.008489
+hvar_fru,hold_slack_ns,0.009105
 hvar_fru,max_delays_ns,10.853
 hvar_fru,period_ns,0.853
-hvar_fru,power_mw,327.769
-hvar_fru,setup_slack_ns,0.031557
+hvar_fru,power_mw,327.762
+hvar_fru,setup_slack_ns,0.048831
 hvar_fru,synth_cells,35884
 hvar_fru,timed_endpoints,79142
-hvar_fru,wire_length_um,1.30326e+06
+hvar_fru,wire_length_um,1.30136e+06
