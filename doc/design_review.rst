@@ -221,11 +221,12 @@ testbench run (``+test=NAME``) or the flow run that covers it.
        the four ``dgram`` buses alone. Facing skew had no bound, so hold on
        the bank buses had no budget.
      - serious
-     - The top's registers that face a partition are clocked from that
-       partition's trunk, tapped next to its clock pin, and balanced to its
-       port registers. Facing pairs lie within 20 ps at both corners, and
-       each partition's port budgets carry a minimum delay derived from that
-       bound.
+     - Facing pairs lie within 20 ps at both corners, and each partition's
+       port budgets carry a minimum delay derived from that bound. The plan
+       clocked the top's facing registers from taps of the partitions'
+       trunks; the taps were left off (hold cells over the limit, a stalled
+       route), and a clock ECO on the routed top brings the pairs within
+       the bound instead (specification, Trees and trunks).
      - Facing-pair report of the flat clock check, judged per boundary.
        Flat hold at the fast corner. Hold-cell area check.
    * - C2

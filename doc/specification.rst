@@ -1438,12 +1438,21 @@ clocked later than the top, so the command bus to a far bank has its last
 register beside that bank. ``ring_clk`` enters beside ``clk`` and feeds only
 the ring node beside it, with no balancing to ``clk``.
 
-The top's registers that face a partition are clocked from that partition's
-trunk, tapped next to its clock pin, and balanced to the partition's port
-registers. They are the last register of the command bus and the merge stage
-under each bank, and the lookup and result registers under ``u_context``. A
-facing pair then shares most of its clock path, and the derate on the shared
-part cancels. Each partition's port budgets carry a minimum delay derived from
+The top's registers that face a partition are the last register of the
+command bus and the merge stage under each bank, and the lookup and result
+registers under ``u_context``. The plan clocked them from that partition's
+trunk, tapped next to its clock pin, so that a facing pair shares most of
+its clock path and the derate on the shared part cancels. The taps cost
+hold cells over the limit and stalled the detailed route, so these
+registers stay on the top's tree, and a clock ECO on the routed top brings
+every facing pair within the bound. It estimates each pair from the top's
+timing and a table, written beside each partition's timing views, of the
+clock arrival at the partition's port registers counted from its pin. A
+clock buffer or gate above a top register may take its SLVT twin (same
+footprint, pins and wires), a buffer of a partition's own trunk may do the
+same where that partition's registers come later than the top's, and a
+register may move to a nearby leaf of its own clock source; the stage aims
+at 18 ps. Each partition's port budgets carry a minimum delay derived from
 the 20 ps bound: an input may change as early as the launching port flop's
 clock to output at the fast corner less 20 ps, and an output must hold for
 20 ps more than the capturing flop needs. The constraints document gives the
