@@ -20,8 +20,8 @@ side and partition's side together, so it shows what the boundary leaves
 over. Each side is held to its own share by the sign-off of its level. The
 bank's figures are the worst of its four copies.
 
-The figures come from ``make handoff`` of commit 5a773df on the layouts of
-the release build (``make signoff`` of commit d010e1b), in
+The figures come from ``make handoff`` of commit 1a33b6b on the layouts of
+the release build (``make signoff`` of commit 04d7cc9), in
 ``build/handoff/reports/budgets.txt``. You can write the table again with
 ``make build/handoff/reports/budgets.txt``, which runs
 ``scripts/boundary_timing.tcl`` flat at both corners and
@@ -35,23 +35,23 @@ Bank partition
 =========  =========  ===  =========  =========  ==========  =========  ==========  =========
 Group      Direction  Top  Partition  Min delay  Setup slow  Hold slow  Setup fast  Hold fast
 =========  =========  ===  =========  =========  ==========  =========  ==========  =========
-cmd_*      input      512  316        15         34.5        125.6      383.8       47.5
-cmd_*      output     512  316        -15        178.2       144.0      422.6       81.5
-dgram_*    input      512  316        15         210.1       150.5      509.0       56.9
-dgram_*    output     512  316        -15        296.0       26.7       530.2       16.5
-event_*    input      512  316        15         243.6       168.5      526.2       91.2
-event_*    output     512  316        -15        237.3       126.2      485.3       80.8
-rst_*      input      512  316        15         385.0       149.9      604.9       71.5
-scan_*     input      512  316        15         61.8        77.4       263.7       30.2
-scan_*     output     512  316        -15        66.3        158.8      249.6       77.4
-stat_*     output     512  316        -15        171.5       29.1       465.5       17.8
-verdict_*  output     512  316        -15        242.7       52.6       505.0       34.2
+cmd_*      input      512  316        15         45.6        125.4      402.3       47.5
+cmd_*      output     512  316        -15        180.2       144.2      424.7       81.5
+dgram_*    input      512  316        15         210.4       144.4      509.1       55.2
+dgram_*    output     512  316        -15        295.9       28.7       530.2       16.9
+event_*    input      512  316        15         238.6       168.3      524.4       91.1
+event_*    output     512  316        -15        237.7       133.0      486.2       82.8
+rst_*      input      512  316        15         380.3       149.8      603.3       71.4
+scan_*     input      512  316        15         60.5        52.6       260.2       14.5
+scan_*     output     512  316        -15        71.8        162.9      252.2       76.0
+stat_*     output     512  316        -15        177.0       29.0       467.4       17.8
+verdict_*  output     512  316        -15        248.2       52.8       507.2       34.2
 =========  =========  ===  =========  =========  ==========  =========  ==========  =========
 
 The tightest functional boundary of the bank is the command input. Its
-worst setup path (34.5 ps) runs from the top's command relay
+worst setup path (45.6 ps) runs from the top's command relay
 (``u_command_relay``) to the command registers of ``u_bank3``. The least hold
-slack lies on the datagram outputs into the top's merge stage (16.5 ps at
+slack lies on the datagram outputs into the top's merge stage (16.9 ps at
 the fast corner), and on the counter outputs (17.8 ps).
 
 Context partition
@@ -60,22 +60,22 @@ Context partition
 ========  =========  ===  =========  =========  ==========  =========  ==========  =========
 Group     Direction  Top  Partition  Min delay  Setup slow  Hold slow  Setup fast  Hold fast
 ========  =========  ===  =========  =========  ==========  =========  ==========  =========
-cfg_*     input      512  316        15         360.9       183.3      590.1       90.9
-cfg_*     output     512  316        -15        520.3       29.5       659.0       15.5
-event_*   input      512  316        15         148.2       184.4      476.7       88.3
-lookup_*  input      512  316        15         351.0       197.2      588.5       91.5
-lookup_*  output     512  316        -15        585.5       58.9       693.8       31.6
-result_*  input      512  316        15         345.6       281.6      582.3       136.3
-result_*  output     512  316        -15        264.3       29.9       492.2       15.6
-rst_*     input      512  316        15         382.8       243.2      603.1       114.1
-scan_*    input      512  316        15         67.5        183.0      252.2       93.5
-scan_*    output     512  316        -15        98.5        181.1      246.4       100.3
-stat_*    output     512  316        -15        332.7       44.9       527.3       24.0
+cfg_*     input      512  316        15         361.0       183.2      590.1       90.8
+cfg_*     output     512  316        -15        520.5       29.6       659.2       15.6
+event_*   input      512  316        15         148.8       184.3      477.0       88.2
+lookup_*  input      512  316        15         351.9       197.1      589.0       91.5
+lookup_*  output     512  316        -15        585.5       59.0       693.7       31.6
+result_*  input      512  316        15         345.4       281.7      582.2       136.4
+result_*  output     512  316        -15        264.5       30.0       492.2       15.6
+rst_*     input      512  316        15         382.9       243.1      603.1       114.1
+scan_*    input      512  316        15         71.5        188.4      250.7       93.9
+scan_*    output     512  316        -15        103.9       185.1      246.8       98.8
+stat_*    output     512  316        -15        332.9       45.0       527.4       24.1
 ========  =========  ===  =========  =========  ==========  =========  ==========  =========
 
 The event inputs have the least setup slack of the context partition's
-functional groups (148.2 ps). The configuration and result outputs hold by
-15.5 and 15.6 ps at the fast corner, the least hold slack of the
+functional groups (148.8 ps). The configuration and result outputs hold by
+15.6 ps each at the fast corner, the least hold slack of the
 partition's boundary.
 
 The worst paths through the partitions' scan pins start at the top's

@@ -61,28 +61,28 @@ corner.
      - Typical corner
      - Fast corner
    * - Mean arrival of the top's ``clk`` registers (sign-off)
-     - 425.1 ps
-     - 316.5 ps
-     - 255.1 ps
+     - 424.4 ps
+     - 316.1 ps
+     - 254.8 ps
    * - Top's ``clk`` port registers, from that mean (project's check)
-     - -16.8 to +13.8 ps
+     - -16.0 to +14.5 ps
      - not measured
-     - -9.0 to +10.3 ps
+     - -8.8 to +10.6 ps
    * - Mean arrival of the ``ring_clk`` registers (sign-off)
      - 224.0 ps
      - 168.7 ps
      - 137.4 ps
    * - ``ring_clk`` port registers, from that mean (project's check)
-     - -2.8 to +7.7 ps
+     - -2.8 to +7.3 ps
      - not measured
-     - -7.0 to +1.1 ps
+     - -7.0 to +0.9 ps
 
 The means come from the top's whole sign-off run of the release build
-(``make signoff`` of commit d010e1b), and the port registers' spread from
+(``make signoff`` of commit 04d7cc9), and the port registers' spread from
 the project's flat clock check on the same layouts, which takes the mean of
 early and late arrival with the derates applied. The insertion delay of
-every flop and SRAM clock pin is at most 470.5 ps at the slow corner with
-the late derate, and the core skew over all levels is 47.2 ps.
+every flop and SRAM clock pin is at most 468.0 ps at the slow corner with
+the late derate, and the core skew over all levels is 45.1 ps.
 
 Resets
 ======

@@ -445,6 +445,88 @@ relay's last stage (``u_command_relay.data_out[482]`` to
 ``u_bank3/cmd_key_q[70]``), on leaves of the top's own tree; the taps that
 would clock them from the banks' trunks are off (``clock_plan.rst``).
 
+Release build of 04d7cc9
+------------------------
+
+``make -j 3 signoff SIGNOFF_FLAGS=--record`` of commit 04d7cc9 in a fresh
+clone, with an empty build folder, rebuilt every level with the facing
+clock ECO and the routed setup repair at 45 ps (``clock_plan.rst``, Facing
+clock ECO), and ran ``make checks``: every check passed (exit 0). The
+partitions' layouts equal those of the release build of d010e1b, and the
+top's equals that of the trial of 8ffe1f0 (equal DEF checksums).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - fru_context
+     - fru_bank
+     - hvar_fru (flat, every level)
+   * - scan shift
+     - pass, 4 chains, 4,247 flops
+     - pass, 4 chains, 20,576 flops
+     - pass, 24 chains, 104,446 flops
+   * - four-state core reset run
+     -
+     -
+     - pass
+   * - insertion, slow corner (at most 600 ps)
+     - pass
+     - pass
+     - pass, 468.0 ps (fast 291.6 ps)
+   * - core skew over all levels (at most 100 ps, plan 80)
+     -
+     -
+     - pass, 45.1 ps (fast 41.1 ps)
+   * - port registers within 42.65 ps of the mean
+     - pass
+     - pass
+     - pass, -16.0 to +14.5 ps (fast -8.8 to +10.6 ps)
+   * - partitions' mean register arrival within 15 ps of the top's
+     -
+     -
+     - pass: u_context -2.9, u_bank0 -4.5, u_bank1 +2.4, u_bank2 -4.1,
+       u_bank3 -4.1 ps (slow); +5.5, +5.2, +5.4, +5.9, +8.7 ps (fast)
+   * - facing pairs within 20 ps, both corners
+     -
+     -
+     - pass, none of 6,129 over; the worst -15.1 ps (u_context) at the
+       slow corner, +18.5 ps (u_bank3) and -18.4 ps (u_context) at the fast
+   * - flat setup and hold, func
+     -
+     -
+     - pass: setup +13.1 ps (slow, ``u_bank2/u_coverage_ram.u_sram/wd_in[114]``),
+       hold +3.3 ps (fast, ``out_data[453]``)
+   * - flat setup and hold, shift (from the mean)
+     -
+     -
+     - pass: hold +3.3 ps (fast), setup over 5 ns
+   * - flat setup and hold, tester (from the clock pin)
+     -
+     -
+     - pass: hold +7.0 ps (fast), +20.9 ps (slow), setup over 5 ns
+   * - SLVT share (at most 28%)
+     - 2.0%
+     - 11.7%
+     - 0.6% of the top's cells, 9.5% of the whole design
+   * - hold cells (under 10% of cell area)
+     - 4.39%
+     - 8.68%
+     - 5.19% of the top's cell area
+   * - channels between partitions (at most 12 um)
+     -
+     -
+     - pass, 9.83 to 9.94 um
+   * - utilization over the core
+     -
+     -
+     - 65.7% (cells and macros of every level)
+
+The partitions' own figures are those of the release build of d010e1b
+above, on the same layouts. Against it, the flat hold at the fast corner
+fell from +4.8 to +3.3 ps at ``out_data[453]``, and the flat setup rose from
++4.5 to +13.1 ps.
+
 Not checked
 -----------
 

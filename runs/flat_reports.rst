@@ -1,11 +1,10 @@
 Hand-off reports
 ================
 
-``make handoff`` of commit 5a773df ran from an empty ``build/handoff`` on the
-layouts of the release build (``make signoff`` of commit d010e1b) in
-538 s at 4 threads, beside the top's whole sign-off run. It wrote every view and report, and ended with exit 2,
-because the top's clock report fails at both corners on one facing pair
-each, as the open list has it (``checks/clocks``).
+``make handoff`` of commit 1a33b6b ran from an empty ``build/handoff`` on the
+layouts of the release build (``make signoff`` of commit 04d7cc9) in 465 s
+at 4 threads, beside the partitions' release runs. It wrote every view and
+report, and ended with exit 0.
 
 Flat timing
 -----------
@@ -16,21 +15,21 @@ parasitics that the checks extract into ``build/LEVEL/6_final.spef``, not the
 hand-off's SPEF files. Every run passes, with every endpoint timed and every
 driven net annotated.
 
-=======  ======  ==========  ===========================================  =========  ===========================================================
-Mode     Corner  Setup (ps)  Worst setup endpoint                         Hold (ps)  Worst hold endpoint
-=======  ======  ==========  ===========================================  =========  ===========================================================
-func     slow    +4.5        ``alert_data[41]``                           +20.9      ``u_bank3/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
-func     fast    +175.9      ``alert_data[14]``                           +4.8       ``out_data[453]``
-shift    slow    +5,503.6    ``u_ring_node.frame_match$_DFFE_PP_/D``      +20.9      ``u_bank3/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
-shift    fast    +5,723.8    ``u_ingress.u_skid_gate.u_icg/ENA``          +4.8       ``out_data[453]``
-tester   slow    +5,166.5    ``out_key[61]``                              +20.9      ``u_bank3/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
-tester   fast    +5,501.4    ``scan_out[3]``                              +7.0       ``u_context/u_lookup_queue.g_entry[4].stored[17]$_DFF_P_/SI``
-=======  ======  ==========  ===========================================  =========  ===========================================================
+=======  ======  ==========  ==============================================  =========  ===========================================================
+Mode     Corner  Setup (ps)  Worst setup endpoint                            Hold (ps)  Worst hold endpoint
+=======  ======  ==========  ==============================================  =========  ===========================================================
+func     slow    +13.1       ``u_bank2/u_coverage_ram.u_sram/wd_in[114]``    +20.9      ``u_bank2/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
+func     fast    +189.1      ``alert_data[55]``                              +3.3       ``out_data[453]``
+shift    slow    +5,503.6    ``u_ring_node.frame_match$_DFFE_PP_/D``         +20.9      ``u_bank2/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
+shift    fast    +5,722.2    ``u_ingress.u_skid_gate.u_icg/ENA``             +3.3       ``out_data[453]``
+tester   slow    +5,166.6    ``out_key[61]``                                 +20.9      ``u_bank2/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI``
+tester   fast    +5,501.4    ``scan_out[3]``                                 +7.0       ``u_context/u_lookup_queue.g_entry[4].stored[17]$_DFF_P_/SI``
+=======  ======  ==========  ==============================================  =========  ===========================================================
 
 From ``build/handoff/checks/hvar_fru/timing_func_slow.out``::
 
-  ok    setup: worst slack 4.5 ps at alert_data[41]
-  ok    hold: worst slack 20.9 ps at u_bank3/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI
+  ok    setup: worst slack 13.1 ps at u_bank2/u_coverage_ram.u_sram/wd_in[114]
+  ok    hold: worst slack 20.9 ps at u_bank2/u_pool.u_write_buffer.stage_low_data[41]$_DFFE_PP_/SI
   ok    every endpoint is timed
   ok    every driven net has parasitics
   TIMING PASS: hvar_fru (build, stage 6_final), func mode, slow corner
@@ -45,30 +44,34 @@ and judged for the partitions' means and the facing pairs.
 ============================================  ===================  ===================
 Figure                                        Slow corner          Fast corner
 ============================================  ===================  ===================
-Latest ``clk`` sink (at most 600 ps)          470.5 ps             297.5 ps
-Core skew over all levels (at most 100 ps)    47.2 ps              46.9 ps
-28 SRAM clock pins: least, mean, greatest     368.7, 406.9, 444.0  227.8, 250.1, 273.9
-Mean mid arrival of the top's flops           415.7 ps             246.5 ps
-u_context mean against the top's (15 ps)      -3.7 ps              +5.2 ps
-u_bank0                                       -5.3 ps              +4.9 ps
-u_bank1                                       +1.5 ps              +5.1 ps
-u_bank2                                       -4.8 ps              +5.7 ps
-u_bank3                                       +0.5 ps              +10.4 ps
-Port registers from the mean (42.65 ps)       -16.8 to +13.8 ps    -9.0 to +10.3 ps
+Latest ``clk`` sink (at most 600 ps)          468.0 ps             291.6 ps
+Core skew over all levels (at most 100 ps)    45.1 ps              41.1 ps
+28 SRAM clock pins: least, mean, greatest     368.7, 405.7, 444.0  227.8, 249.7, 271.8
+Mean mid arrival of the top's flops           414.8 ps             246.2 ps
+u_context mean against the top's (15 ps)      -2.9 ps              +5.5 ps
+u_bank0                                       -4.5 ps              +5.2 ps
+u_bank1                                       +2.4 ps              +5.4 ps
+u_bank2                                       -4.1 ps              +5.9 ps
+u_bank3                                       -4.1 ps              +8.7 ps
+Port registers from the mean (42.65 ps)       -16.0 to +14.5 ps    -8.8 to +10.6 ps
 ============================================  ===================  ===================
 
 The SRAM figures are early, mid and late arrivals; the per-macro table is
 ``build/handoff/checks/hvar_fru/srams_CORNER.txt``. From
 ``build/handoff/checks/hvar_fru/clocks_slow.out`` and ``clocks_fast.out``::
 
-  ok    u_context  0 of 437 facing pairs over 20 ps, the worst -15.2 ps
-  ok    u_bank0    0 of 1423 facing pairs over 20 ps, the worst +19.4 ps
-  ok    u_bank1    0 of 1423 facing pairs over 20 ps, the worst +15.4 ps
-  FAIL  u_bank2    1 of 1423 facing pairs over 20 ps, the worst -20.3 ps, from u_command_relay.data_out[482]$_DFF_P_ to u_bank2/cmd_data_q[482]$_DFF_P_
-  ok    u_bank3    0 of 1423 facing pairs over 20 ps, the worst +18.3 ps
-  CLOCKS FAIL: hvar_fru (build, stage 6_final), slow corner, 1 failures
-  FAIL  u_bank3    1 of 1423 facing pairs over 20 ps, the worst +22.3 ps, from u_command_relay.key_out[70]$_DFF_P_ to u_bank3/cmd_key_q[70]$_DFF_P_
-  CLOCKS FAIL: hvar_fru (build, stage 6_final), fast corner, 1 failures
+  ok    u_context  0 of 437 facing pairs over 20 ps, the worst -15.1 ps
+  ok    u_bank0    0 of 1423 facing pairs over 20 ps, the worst +13.7 ps
+  ok    u_bank1    0 of 1423 facing pairs over 20 ps, the worst +15.5 ps
+  ok    u_bank2    0 of 1423 facing pairs over 20 ps, the worst +14.9 ps
+  ok    u_bank3    0 of 1423 facing pairs over 20 ps, the worst +15.4 ps
+  CLOCKS PASS: hvar_fru (build, stage 6_final), slow corner
+  ok    u_context  0 of 437 facing pairs over 20 ps, the worst -18.4 ps
+  ok    u_bank0    0 of 1423 facing pairs over 20 ps, the worst +16.7 ps
+  ok    u_bank1    0 of 1423 facing pairs over 20 ps, the worst +17.1 ps
+  ok    u_bank2    0 of 1423 facing pairs over 20 ps, the worst +15.9 ps
+  ok    u_bank3    0 of 1423 facing pairs over 20 ps, the worst +18.5 ps
+  CLOCKS PASS: hvar_fru (build, stage 6_final), fast corner
 
 The partitions' own clock reports pass at both corners: the context's latest
 sink is at 315.4 ps and the bank's at 305.9 ps from their clock pins at the
@@ -87,7 +90,7 @@ Level           Slow corner  Fast corner
 ==============  ===========  ===========
 fru_bank        18.44 ps     10.30 ps
 fru_context     39.54 ps     12.26 ps
-hvar_fru        40.59 ps     16.39 ps
+hvar_fru        29.12 ps     16.38 ps
 ==============  ===========  ===========
 
 The shift files lose what the functional files lose. The top's tester

@@ -345,6 +345,26 @@ reserve. DRC is the router's own check of the final database.
      - 0
      - 12,068
      - 220,369 with fill
+   * - d97e421
+     - hvar_fru
+     - GDS
+     - +21.3
+     - 0
+     - +9.3
+     - 0 (2,850)
+     - 0
+     - 12,067
+     - 220,361 with fill
+   * - 8ffe1f0
+     - hvar_fru
+     - GDS
+     - +44.9
+     - 0
+     - +9.3
+     - 0 (2,850)
+     - 0
+     - 12,067
+     - 220,370 with fill
 
 The rows of ce6123c and 81c8ba7 join the new grid, the scan order by clock
 leaf and the matched trunks in one flow, at 8 threads. On ce6123c the
@@ -402,6 +422,12 @@ partition's mean clock arrival comes within 15 ps of the top's. The
 2ee858b row adds the routed repair of setup to the top's last stage, which
 swaps threshold voltages in place: the cell count and area stay, and the
 flow's setup slack rises to +16.0 ps.
+
+The d97e421 row adds the facing clock ECO between the fill and the routed
+repair, at 8 threads on the release build's partitions; up to the fill the
+layout equals that of 2ee858b. The 8ffe1f0 row repairs routed setup 45 ps
+past the limit in place of 15, for the flat check's output budgets (record
+"Partition clock plan", Facing clock ECO).
 
 The debc4fd row ran at 4 layout threads on the final partitions' views of
 410a863 and stops at the flow's final stage (no GDS); it carries the

@@ -705,3 +705,66 @@ that commit the top's ``--release`` run passed on the same layouts:
 
 The top's clocks group passes with its port registers within 15.1 ps of
 its mean (limit 42.65 ps).
+
+Release build of 04d7cc9
+------------------------
+
+The top then got the facing clock ECO and its routed setup repair at 45 ps
+(d97e421, 8ffe1f0; ``clock_plan.rst``, Facing clock ECO), and the open row
+of the facing pairs was taken off ``signoff/pending`` (04d7cc9). ``make -j 3
+signoff SIGNOFF_FLAGS=--record`` of commit 04d7cc9 ran in a fresh clone with
+an empty build folder, in 80 minutes: every level from its RTL to GDS, the
+project's checks (exit 0; ``checks.rst``, Release build of 04d7cc9), and a
+whole run at each level, which wrote ``signoff.csv`` (1a33b6b). The
+partitions' layouts equal those of the release build of d010e1b, and the
+top's equals that of the trial of 8ffe1f0 (equal DEF checksums).
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   fru_bank: SIGNOFF PASS fru_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   hvar_fru: SIGNOFF PASS hvar_fru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: exit 0
+
+On that record commit, ``make -j 3 signoff SIGNOFF_FLAGS=--release`` ran in
+the same clone on the same layouts (nothing was rebuilt; the project's
+checks ran again and passed), in 79 minutes:
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   fru_bank: SIGNOFF PASS fru_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   hvar_fru: SIGNOFF PASS hvar_fru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks: exit 0
+
+In the top's release run the mutant check caught 27 of 30 (90%, bar 85%)
+and 17 of 20 in control logic; mutant 9 (bit 7 of ``group_free`` in
+u_bank3) survived, as in the CI trials under load, where the record run of
+d010e1b had caught 28. The top's static drop is 1.15% (8.03 mV, bar 1.5%),
+as before. Sign-off's clocks group gives the mean arrival of the top's
+``clk`` registers as 424.4, 316.1 and 254.8 ps at the slow, typical and
+fast corners (``ring_clk`` 224.0, 168.7 and 137.4 ps), with no port
+register outside its window.
+
+The top's figures that changed against the release build of d010e1b: setup
+slack +48.8 ps (was +31.6), hold slack +9.1 ps (was +8.5), cell area
+11,785.8 um2 (11,787.3), wire 1,301,360 um (1,303,260), power 327.76 mW
+(327.77). The partitions' figures are unchanged.
+
+Sign-off 1.6d, read at this build, corrects its trap list: a partition's
+timing view must be written in a session of its own for each corner,
+since with several corners loaded the fast view took the slow delays. The
+project's view stages already load one corner a session (``Makefile``,
+partition rules); on the release layouts the bank's fast view gives
+225.2 ps from ``clk`` to ``verdict_alert_valid`` at the least load, against
+394.9 ps in the slow view.
+
+The review's C3 asks for the scan ports to be timed against the clock pin
+in shift mode. With sign-off 1.6d, ``against = "pin"`` in the project's
+shift-mode port entry still fails the lock check (``fail against: 1 files
+that are not locked set timing.port.against, which moves the locked
+budgets: signoff/hvar_fru.toml``), and a pending row for it is refused
+(``SIGNOFF ERROR: signoff/pending: hvar_fru:lock:against: the lock can't
+be left open``), as at the first release build. Sign-off's shift mode
+therefore still counts from the mean, and the project's flat check times
+the tester's view against the pin (mode ``tester``).
