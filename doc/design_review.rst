@@ -6,7 +6,9 @@ The plan was reviewed twice before design work, and its clock plan once more
 when it was revised at RTL freeze (C1 to C3), each time by reviewers who had
 only the requirements and the plan. Each finding below is a failing case worked through
 the plan. The fix is part of the specification, and the last column names the
-testbench run (``+test=NAME``) or the flow run that covers it.
+testbench run (``+test=NAME``), the flow run or the check that covers it.
+Findings E1 to E4 concern the ring node change of release 1.1. E2 was
+rejected, and its row gives the reason.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +251,60 @@ testbench run (``+test=NAME``) or the flow run that covers it.
      - minor
      - In shift mode the scan ports are timed against the clock at its pin.
        The integration notes give the tester's change and strobe times.
-     - The project's flat run in mode ``tester``, at both corners. Sign-off
-       times the shift mode from the mean, since its lock check refuses a
-       pin reference outside the locked limits.
+     - Sign-off's shift mode, which times the scan ports against the clock
+       pin (``scan_in*`` change 1.0 to 4.0 ns after the edge, ``scan_out*``
+       are strobed 4.0 ns before the next edge). The project's flat run in
+       mode ``tester``, at both corners, stays as well. Release 1.0 was
+       signed off with the shift mode counted from the mean.
+   * - E1
+     - A ring reset ends in mid-frame. The node takes the first valid word
+       after the reset, the cut frame's data word, as a header. If that word
+       looks like a request for this node, it writes or reads with the next
+       frame's header and address word, and stays one word off until the
+       next gap.
+     - serious
+     - After a ring reset the node takes a header only after a cycle
+       without a valid word, and passes words unchanged until then. The
+       spare code 3 of the first stage's position field marks that state,
+       so no flop is added and the scan chains keep their lengths. A ring
+       that never leaves a gap after a reset is not answered until it does.
+     - ``ring_reset`` of the release 1.1 testbench (a ring reset in
+       mid-frame under back-to-back frames whose data word looks like a
+       request for this node, a whole frame in the first cycle after the
+       reset).
+   * - E2
+     - A policy write that arrives during a core reset is lost unless the
+       node buffers every policy write until the core takes it.
+     - rejected
+     - No change. The register map states that a policy command is ignored
+       while busy reads 1 and that the master polls busy, and a policy
+       command taken during a core reset waits for the core and then
+       completes. Configuration writes land in the ring domain, whose latest
+       values the core takes after its reset.
+     - No run, since nothing changed.
+   * - E3
+     - The ECO netlist is proved equal only to a resynthesis of the patched
+       RTL, which leaves the step from the patched RTL itself unproven.
+     - minor
+     - The ECO's sign-off configuration takes the patched RTL as its
+       design, so sign-off's RTL check proves the ECO netlist against it,
+       besides the equivalence check against the resynthesis.
+     - The equiv and rtl checks of the ECO's sign-off configuration
+       (``signoff/hvar_fru_eco.toml``).
+   * - E4
+     - A ring reset right after a reply decision clears the output behind
+       the reply header, which leaves alone.
+     - minor
+     - The interface document says that a reply counts only when its
+       address and data words arrive with it. The reset returns the ring
+       registers to their defaults in any case.
+     - ``ring_reset`` of the release 1.1 testbench (a ring reset right after
+       a reply decision), which checks every word that leaves.
 
 The testbench holds every run named above, and the directed case of each
-serious finding prints its name when it starts. Whether each run passes is
-recorded with the runs, not here. The life-cycle model and the bank-pipeline
+serious finding of R1 to R22 prints its name when it starts. The cases named
+for E1 and E4 belong to the ``ring_reset`` run of the release 1.1 testbench.
+Whether each run and check passes is recorded with the runs, not here. The life-cycle model and the bank-pipeline
 model have run, and the specification gives what they found. The flat timing
 run, the clock report, the grid and IR checks of the sign-off runs and the
 four-state simulation have run; their results are in ``runs/``. The runs that

@@ -106,6 +106,16 @@ copy of the configuration from the ring domain, so ``ring_clk`` must run and
 every stored fragment without alerts: the host must treat it as the loss of
 every partial datagram in the unit.
 
+After a ring reset the unit takes a header only after a cycle without a valid
+word, and passes every word unchanged until then. A ring that never leaves a
+gap after a reset is never answered until it does, so the ring master must
+leave at least one idle cycle at the end of each ring reset or after it. A
+reply counts only when its address and data words arrive with it, because a
+ring reset right after the reply decision can leave the reply header alone
+(Interfaces, Ring). Release 1.0 took the first valid word after a ring reset
+as a header, so a reset that ended in mid-frame could make it write or read
+one word off until the next gap.
+
 Scan
 ====
 
@@ -141,12 +151,15 @@ high and both clock ports at 100 MHz. Every chain stays on one clock.
 The chains hold all 104,446 flops. Chains 0 and 22 have odd lengths and
 deliver the complement of what entered them, because the scan flop has only
 an inverting output. The lengths are those of the final layouts (project
-checks record, Final layouts).
+checks record, Final layouts). The ring node change of release 1.1 adds no
+flop, so chain 23 and every other chain keep these lengths.
 
 In shift mode the scan ports are timed against the clock at its pin, because
 the tester is not balanced to the unit. Change each ``scan_in`` from 1.0 to
 4.0 ns after the rising edge of its chain's clock at the pin, and strobe each
-``scan_out`` 6.0 ns after that edge.
+``scan_out`` 4.0 ns before the next rising edge, which at 100 MHz is 6.0 ns
+after the first. Sign-off times the scan ports in shift mode against these
+times, and the other ports in shift mode from the mean clock arrival.
 
 Port timing budgets
 ===================

@@ -203,6 +203,27 @@ Ring
 The ring ports carry the frames described in the register map. There is no
 back-pressure: a word arriving on ``ring_in_*`` always leaves on
 ``ring_out_*`` 3 ring cycles later, changed only where the frame is answered.
+The words that a ring reset catches inside the node are the exception, and
+the specification gives them (Resets, Ring reset alone).
+
+A frame for this node is answered only when its address and data words follow
+the header in the next two ring cycles. A frame cut short by a gap leaves with
+every word unchanged, as a frame for another node does. A reply counts only
+when its address and data words arrive with it. A ring reset right after the
+reply decision can clear the output and leave the reply header alone, and the
+reset returns the ring registers to their defaults in any case (Requests that
+meet). Release 1.0 turned the header into a reply before its data word had
+arrived, so a cut frame left as a write or read reply although nothing was
+performed.
+
+After a ring reset the node takes a header only after a cycle without a valid
+word, and passes every word unchanged until then. The first cycle after the
+reset counts as a header cycle only if no word was offered in the last cycle
+of the reset. The cost is that a ring that never leaves a gap after a reset is
+never answered until it does. Leave at least one idle cycle at the end of the
+reset or after it. Release 1.0 took the first valid word after the reset as a
+header, so a reset in mid-frame could make it take a data word as a header and
+write or read one word off until the next gap.
 
 Context partition ports
 =======================
@@ -715,6 +736,12 @@ is free and lists every outcome that you must accept.
      - A write to ``POLICY_ADDR``, ``POLICY_DATA`` or ``POLICY_CMD`` while
        busy
      - Ignored. The write reply still carries the data word.
+   * - Ring and ring reset
+     - A frame for this node and a ring reset that starts in one of the two
+       ring cycles after its reply decision
+     - The reply header leaves alone, or with its address word only, and is
+       then no reply. The ring registers return to their defaults. A policy
+       command in the frame may or may not reach the core.
    * - Command bus
      - Beats for several banks
      - Strict order of the result stream. A bank without a command credit

@@ -44,15 +44,46 @@ opcode is write or read, in place:
   the register's value in the data word, as the register stands in the ring
   cycle after the data word arrives.
 
-Every other frame passes unchanged, replies and frames for other nodes
-included. A frame cut short by a gap is not answered as a whole: its words
-pass unchanged, except that its header is still turned into a reply. A write to a read-only or unmapped address changes nothing and is
-answered like any write. A read of an unmapped address returns 0. Bits that a
+The node decides on the reply as the header moves from its second pipeline
+stage to its output register. The address word is then in the first stage
+and the data word at the input, so the header becomes a reply only when both
+follow it in the next two ring cycles. A frame cut short by a gap (a header
+alone, or a header and its address word) leaves with every word unchanged,
+as a frame for another node does, and nothing is written or read. Every other
+frame passes unchanged too, replies and frames for other nodes included.
+Release 1.0 decided one stage earlier, when only the address word had
+arrived, so a cut frame left as a write or read reply although the node had
+performed nothing.
+
+A reply means that the node received the whole frame and applied the rules
+of this register map to it. A write to a read-only or unmapped address, or
+to the policy registers while busy reads 1, changes nothing and is answered
+like any write. A read of an unmapped address returns 0. Bits that a
 register does not have read as 0 and are ignored when written.
 
-During a ring reset the node passes no word and answers nothing. A frame in
-progress when the reset starts is lost. See the specification for the first
-ring cycle after the reset.
+A reply counts only when its address and data words arrive with it. A ring
+reset that starts right after the decision can clear the output behind the
+reply header, which then leaves alone. The reset returns the ring registers
+to their defaults in any case, so you write them again after it. A policy
+command in such a frame may or may not have reached the core, so you repeat
+its whole sequence.
+
+Ring reset
+----------
+
+During a ring reset the node passes no word and answers nothing, and a frame
+in progress when the reset starts is lost. After the reset the node takes a
+header only after a cycle without a valid word, and passes every word
+unchanged until then. The first ring cycle after the reset counts as a header
+cycle only if no word was offered in the last cycle of the reset. A ring that
+never leaves a gap after a reset is therefore not answered until it does, so
+leave at least one idle cycle at the end of each ring reset or after it. The
+specification gives the ring cycles of the reset (Resets, Ring reset alone).
+
+Release 1.0 took the first valid word after the reset as a header, so after a
+reset that ended in mid-frame it took the cut frame's data word as a header
+and, if that word looked like a request for this node, wrote or read with the
+next frame's header and address word, one word off until the next gap.
 
 Registers
 =========
@@ -364,3 +395,16 @@ write to ``ID`` changes nothing. A write to an unmapped address, and a write
 to a counter, are not tried. ``ring`` also checks a frame for another node, a
 reply frame and a read of an unmapped address, and ``ring_reset`` a frame
 cut by a ring reset.
+
+In the release 1.1 testbench, ``ring_reset`` also sends these cases:
+
+* Cut frames (a header alone, and a header with its address word) for a
+  write and a read, for this node and for another, before a whole frame and
+  during a core reset.
+* A ring reset in mid-frame under back-to-back frames whose data word looks
+  like a request for this node.
+* A ring reset right after a reply decision.
+* A whole frame in the first cycle after a ring reset.
+
+It checks every word that leaves the node, and that no register changed
+where the frame must perform nothing.

@@ -1058,6 +1058,28 @@ in turn by the same kind of handshake, so a read returns a recent value. The pol
 too. A ring access to the policy table shares the policy RAMs with the
 lookups' reads, with the bound that the interface document gives.
 
+Ring node
+---------
+
+The ring node carries every ring word through two pipeline stages and its
+output register, so a word leaves exactly 3 ring cycles after it arrives. The
+first stage keeps the word's position in its frame (0 header, 1 address,
+2 data). A header for this node is decoded as it enters the first stage. It
+becomes a reply as it moves from the second stage to the output register,
+and only if its address word is then in the first stage and its data word at
+the input. The data word does the write or read as it moves from the first
+to the second stage, where a read puts the register's value in its place. A
+frame cut short by a gap therefore leaves with every word unchanged and
+performs nothing. No register was added for the decision, and the latency
+is unchanged. Release 1.0 made the reply as the header moved from the first
+to the second stage, when only the address word had arrived, so a cut frame
+left as a write or read reply although it performed nothing.
+
+The spare code 3 of the position field marks the words that the node passes
+unchanged after a ring reset, while it waits for a cycle without a valid
+word (Ring reset alone). The state needs no flop of its own, so the scan
+chains and their lengths are those of release 1.0.
+
 Resets
 ======
 
@@ -1174,14 +1196,28 @@ progress, which is lost. The defaults reach the core as one handshake event
 after the reset ends, and the core keeps running. The ring node passes no word
 while in reset: ``ring_out_valid`` is low and words on ``ring_in_*`` are
 ignored. Ring cycle 0 is the first ring cycle in which the synchronized ring
-reset is inactive. The node takes ring words from cycle 0, and
+reset is inactive. The node passes ring words from cycle 0, and
 ``ring_out_valid`` may be high from cycle 3. The counter shadows read 0 until
 the next refresh.
 
+After the reset the node takes a header only after a cycle without a valid
+word. A word in cycle 0 is a header only if no word was offered in cycle −1,
+the last cycle of the reset. Otherwise the reset leaves code 3 in the first
+stage's position field, and the node passes every word unchanged until the
+first cycle without a valid word, after which the next valid word is a header.
+A ring that never leaves a gap after a reset is not answered until it does.
+Release 1.0 took the first valid word from cycle 0 on as a header, so after a
+reset that ended in mid-frame it took the cut frame's data word as a header
+and, if that word looked like a request for this node, wrote or read with the
+next frame's header and address word, one word off until the next gap.
+
 Counted from the pin, ``ring_out_valid`` is low from the cycle after edge 3
 until cycle 3. Words of a frame that the node took before edge 3 may still
-leave, so a frame cut by the reset can leave in part. Words sampled at edges
-up to *L* + 2 are lost.
+leave, so a frame cut by the reset can leave in part. A reply whose header
+reached the output register at edge 1 or 2 leaves without its data word, or
+without its address and data words, and does not count as a reply
+(Interfaces, Ring). Words sampled at edges up to *L* + 2 are lost, and the
+word sampled at edge *L* + 2 is that of cycle −1.
 
 Protocol models
 ===============
@@ -1477,11 +1513,14 @@ Shift mode
 
 In shift mode the scan ports are timed against the clock at its pin, not from
 the mean arrival, because the tester is not balanced to the block. Inputs
-change from 1.0 ns to 4.0 ns after the edge at the clock pin, and outputs are
-strobed 6.0 ns after it. The project's flat check times the whole design so
-in its mode ``tester`` (``constraints/hvar_fru.tester.sdc``). Sign-off's
-shift-mode budgets still count from the mean arrival, because its lock check
-takes no pin reference outside the locked limits.
+(``scan_in*``) change from 1.0 ns to 4.0 ns after the edge at the clock pin,
+and outputs (``scan_out*``) are strobed 4.0 ns before the next edge. Sign-off
+times the scan ports so in shift mode, and the other ports in shift mode
+still count from the mean arrival. The project's flat check also times the
+whole design against the pin in its mode ``tester``
+(``constraints/hvar_fru.tester.sdc``). Release 1.0 was signed off with every
+shift-mode budget counted from the mean, and only the flat check timed the
+scan ports against the pin.
 
 Modes and scan
 ==============

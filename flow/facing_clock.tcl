@@ -1,26 +1,4 @@
 # Clock ECO of the registers that face a partition, on the routed layout
-#
-# Each partition pin has a register of the top on one side and registers of
-# the partition on the other. The partition's timing view stage writes the
-# late clock arrival at its registers behind each port, counted from its
-# clock pin; here that is added to the late arrival at the pin in the top,
-# and compared with the late arrival at the top's register, at the slow and
-# fast corners. Where a register's pairs differ by more than the bound, the
-# clock cells above it may take their other threshold voltage, which keeps
-# their footprint, pins and wires; each swap is timed in place and kept
-# only where the registers below the cell gain. A register still over the
-# bound is then hung on another leaf of its own clock source nearby, the one
-# that brings its pairs closest, and the two leaf nets are routed again. A
-# new route moves the arrival at the other registers of those leaves too,
-# so the stage takes a few rounds, each judged on the routed wires of the
-# last, and the last round swaps alone. Timing repair follows in the next
-# stage.
-#
-# The top's own timing of a partition's clock pin, on its view, comes a few
-# ps earlier than the flat check's; the level's settings give that
-# difference at each corner (facing_clock_pin_offset). In a round, every
-# arrival is read before the first move, so that no move is judged on wires
-# that another has already opened.
 
 source flow/load_corners.tcl
 set reports $build/reports
@@ -28,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set corners {slow fast}
 
+# Extract the routed wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
@@ -370,6 +349,7 @@ proc try_vt_swap {inst} {
   return [list [$original getName] $twin $before_worst $after_worst]
 }
 
+# Estimate the pairs before any change
 set reach [expr {$facing_clock_reach * $dbu}]
 set moves [open $reports/5_3_facing_moves.txt w]
 puts $moves "# Round (0: partition trunks), register or clock cell, its leaf or master before and after, worst facing difference before and after (estimate) in ps"
@@ -447,6 +427,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Swap and move in rounds
 for {set round 1} {$round <= $facing_clock_rounds} {incr round} {
   set leaves [clock_leaves]
   array unset arrival_cache
@@ -575,6 +556,8 @@ for {set round 1} {$round <= $facing_clock_rounds} {incr round} {
   extract_parasitics -for_timing
   set differences [facing_differences]
 }
+
+# Write the estimate and the layout
 close $moves
 write_differences $reports/5_3_facing_after.txt $differences
 puts "Facing clocks: $total moves in all"

@@ -303,15 +303,32 @@ registers whose pairs came within 3 ps of it, are closed by a clock ECO on
 the routed top (stage ``5_3_facing``, ``flow/facing_clock.tcl``), between
 the fill and the routed setup and hold repair.
 
+Method
+~~~~~~
+
+Each partition pin has a register of the top on one side and registers of
+the partition on the other. The stage pairs them across every pin,
+estimates the late clock arrival on both sides at the slow and the fast
+corner, and changes the clock of each top register whose pairs differ by
+more than the bound. It tries threshold-voltage swaps first, which keep
+every wire, and then a move to another leaf. A new route moves the arrival
+at the other registers of the leaves that it touches, so the stage runs in
+a few rounds, each judged on the routed and extracted wires of the round
+before. Within a round every arrival is read before the first move, so that
+no move is judged on wires that another move has already opened (trial M1
+below). The routed setup and hold repair follows in the next stage.
+
 Estimate. Each partition's view stage now writes, for every corner, the
 late clock arrival at the registers behind its ports, counted from its
-clock pin. On the release layout the flat check's arrival at every such
+clock pin. The stage adds that table to the late arrival at the partition's
+pin in the top. On the release layout the flat check's arrival at every such
 register equals that table plus one offset per partition instance, with no
 spread (1,427 bank and 439 context registers). The offset is the arrival at
-the partition's pin; the flat check reads it 2.8 to 3.8 ps later than the
+the partition's pin. The flat check reads it 2.8 to 3.8 ps later than the
 top's own timing on the views at the slow corner and 1.6 to 2.2 ps later at
-the fast one, and the stage adds 3.2 and 1.8 ps. Its estimate of each pair
-then lies within 0.6 ps of the flat check's.
+the fast one, and the stage adds 3.2 and 1.8 ps, which the top's settings
+give as ``facing_clock_pin_offset``. Its estimate of each pair then lies
+within 0.6 ps of the flat check's.
 
 Mechanisms, in the order that the stage applies them:
 
@@ -330,6 +347,9 @@ Mechanisms, in the order that the stage applies them:
   a leaf takes one such register a round. The two leaf nets are routed
   again, and the next round is judged on the new wires. The last round
   swaps alone.
+
+ECO trials
+~~~~~~~~~~
 
 Trials, each a session of the stage on the fill database of the release
 layout, judged by the stage's estimate after its last route (registers
@@ -385,7 +405,10 @@ corners: no facing pair over 20 ps, the worst +18.5 ps (u_bank3, fast) and
 top's; core skew 45.1 ps slow, 41.1 ps fast; insertion at most 468.0 ps;
 port registers within -16.0 to +14.5 ps of the mean.
 
-Output budgets against the flat reference. The first build with the stage
+Output budgets against the flat reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build with the stage
 (routed repair 15 ps past the limit, as before) failed the flat timing
 check at the slow corner: ``alert_data[0]`` -15.1 ps, eleven alert outputs
 under zero, while the flow read +21.3 ps. The arrival at the outputs was

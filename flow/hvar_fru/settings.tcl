@@ -110,15 +110,21 @@ set partition_trunk_width {M2:M3 0.018 M4:M5 0.12 M6:M7 0.16}
 set partition_trunk_spacing {M2:M3 0.018 M4:M7 0.072}
 set partition_tap_reach 5.0
 # The top's registers of clk came out 9 ps later at the slow corner and 4 ps
-# at the fast one after extraction than at the tree (run record "Partition
-# clock plan", Trunks).
+# at the fast one after extraction than at the tree.
+# Measured in the trials between bf51d0c and debc4fd (run record "Partition
+# clock plan", Trunks). If a changed layout moves it, the flat clock check
+# (scripts/clock_report.tcl) fails a partition mean more than 15 ps off the
+# top's or a facing pair over 20 ps.
 set partition_tree_growth {9.0 4.0}
 # The estimate at the tree times a rule of given widths as wires of the
 # least width, so each pin comes out this much later (negative: earlier)
-# after extraction than there, in ps at the slow and fast corners. The
-# figures are the differences of a trial with these trunks and no pin
-# growth (run record "Partition clock plan", Wide trunks); each pin aims
-# that much earlier.
+# after extraction than there, in ps at the slow and fast corners. Each pin
+# aims that much earlier.
+# Measured in trial H2, for which the record names no commit (run record
+# "Partition clock plan", Wide trunks, committed with H5 as 9e7d3b8). If a
+# changed layout moves it, the flat clock check (scripts/clock_report.tcl)
+# fails a partition mean more than 15 ps off the top's or a facing pair
+# over 20 ps.
 set partition_pin_growth {
   u_context {-16.4 -22.6}
   u_bank0 {6.5 -0.2}
@@ -172,15 +178,20 @@ set eco_setup_margin 45
 # cells above a register may swap to SLVT; a register still over the bound
 # moves to the leaf of its own clock source, with a sink within the reach,
 # that brings its pairs closest, one register a leaf in each round (run
-# record "Partition clock plan", Facing clock ECO). On the release layout
-# of d010e1b, the flat check's arrival at the partitions' clock pins (its
-# arrival at their registers less theirs in the partitions' tables) came
-# 2.8 to 3.8 ps later than the top's own timing at the slow corner and
-# 1.6 to 2.2 ps later at the fast one; the estimate adds 3.2 and 1.8 ps.
+# record "Partition clock plan", Facing clock ECO).
 set facing_clock_bound 18.0
 set facing_clock_reach 10.0
 set facing_clock_leaf_limit 1
 set facing_clock_rounds 3
+
+# The flat clock check's arrival at the partitions' clock pins (its arrival
+# at their registers less theirs in the partitions' tables) came 2.8 to
+# 3.8 ps later than the top's own timing at the slow corner and 1.6 to
+# 2.2 ps later at the fast one, and the estimate adds 3.2 and 1.8 ps.
+# Measured on the release layout of d010e1b (run record "Partition clock
+# plan", Facing clock ECO, Method). If a changed layout moves it, every pair
+# is off its estimate by as much, and only the facing-pair report of the
+# flat clock check (scripts/clock_report.tcl) fails, on a pair over 20 ps.
 set facing_clock_pin_offset {3.2 1.8}
 # The clock cells up to this many levels above a register may swap their
 # threshold voltage.
