@@ -20,10 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Output loads
 set_load 10 [all_outputs]
 
-# Budgets against the mean clock arrival
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Scan ports against the clock at its pin
+# The tester changes scan_in 1 ns after the edge at the clock pin at the
+# earliest and strobes scan_out 4 ns before the next edge, so the scan
+# ports count from the pin and not from the mean register arrival.
+set core_pin [list -clock clk]
+set ring_pin [list -clock ring_clk]
 
 # Core scan chains, south edge
 set core_scan_inputs {}
@@ -32,21 +34,24 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 4000 [get_ports $core_scan_inputs]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core -max 4000 [get_ports $core_scan_outputs]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$core_pin -max 4000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_pin -min 1000 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_pin -max 4000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_pin -min 0 [get_ports $core_scan_outputs]
 
 # Ring scan chain, south edge
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[23]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[23]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$ring_pin -max 4000 [get_ports {scan_in[23]}]
+set_input_delay {*}$ring_pin -min 1000 [get_ports {scan_in[23]}]
+set_output_delay {*}$ring_pin -max 4000 [get_ports {scan_out[23]}]
+set_output_delay {*}$ring_pin -min 0 [get_ports {scan_out[23]}]
 
-# Functional ports
+# Functional ports against the mean clock arrival
 # Give them the tester's budget as well, because the scan flops keep their
 # data arcs under case analysis and would otherwise leave these ports
 # unconstrained.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
 set core_inputs [get_ports {in_valid in_sop in_data* in_key* in_offset* in_length* in_more out_ready alert_ready}]
 set core_outputs [get_ports {in_ready out_valid out_channel* out_data* out_key* out_offset* out_bytes* out_sop out_eop out_more out_slow out_evasion alert_valid alert_data*}]
 set_input_delay {*}$core -max 4000 $core_inputs

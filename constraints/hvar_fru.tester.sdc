@@ -23,10 +23,10 @@ set_load 10 [all_outputs]
 # Budgets against the clock at its pin
 # The tester times every port from the edge at the clock pin, not from the
 # block's mean register arrival. Inputs change 1 ns after the edge at the
-# earliest, which keeps them clear of the first scan flops' clock. Sign-off
-# reads the shift mode against the mean (hvar_fru.shift.sdc), because its
-# lock check takes no pin reference outside the locked limits; the
-# project's flat check reads this file as the mode tester.
+# earliest, which keeps them clear of the first scan flops' clock.
+# Sign-off's shift mode (hvar_fru.shift.sdc) times the scan ports in the
+# same way and the functional ports from the mean. The project's flat check
+# reads this file as the mode tester, with every port from the pin.
 set core [list -clock clk]
 set ring [list -clock ring_clk]
 
