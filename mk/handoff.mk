@@ -6,11 +6,14 @@
 # files stands in for them, so that a view is written again only when its
 # level's layout, its constraints or its script changes.
 HANDOFF := $(BUILD)/handoff
+# Release 1.1 hands over the top from the ECO's folder, whose partitions are
+# those of this build.
+HANDOFF_INPUT := $(ECO_BUILD)
 HANDOFF_SRAMS := 28
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_CORNERS := slow fast
 
-handoff_final = $(BUILD)/$(1)/6_final.$(2)
+handoff_final = $(HANDOFF_INPUT)/$(1)/6_final.$(2)
 handoff_libs_slow = $(CELL_LIBS)
 handoff_libs_typical = $(TYPICAL_CELL_LIBS)
 handoff_libs_fast = $(FAST_CELL_LIBS)
@@ -26,7 +29,7 @@ $(foreach level,$(LEVELS),$(eval handoff_files_$(level) := $(call handoff_final,
 handoff_files_gds := $(call handoff_final,hvar_fru,def) $(foreach block,$(PARTITIONS),$(call handoff_final,$(block),gds))
 
 # Environment of a session on level $(1) at corner $(2)
-handoff_env = LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(call handoff_final,$(1),odb) \
+handoff_env = LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) BUILD_DIR=$(HANDOFF_INPUT)/$(1) STAGE_INPUT=$(call handoff_final,$(1),odb) \
   THREADS=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 CELL_LIBS="$(handoff_libs_$(2))" \
   BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))"
 
@@ -109,7 +112,7 @@ $(HANDOFF)/sdc/%.drivers.sdc: constraints/%.drivers.sdc
 # Worst paths across the partition boundaries
 # The top is timed once on the partitions' views and once flat with every
 # level's netlist and parasitics, both from the hand-off files.
-handoff_boundary_env = CHECK_INPUT=$(BUILD) CHECK_OUT=$(HANDOFF)/reports CORNER=$(2) CORNER_LIBS="$(corner_libs_$(2))" \
+handoff_boundary_env = CHECK_INPUT=$(HANDOFF_INPUT) CHECK_OUT=$(HANDOFF)/reports CORNER=$(2) CORNER_LIBS="$(corner_libs_$(2))" \
   $(foreach level,$(LEVELS),NETLIST_$(level)=$(HANDOFF)/verilog/$(level).v SPEF_$(level)=$(HANDOFF)/spef/$(level)_$(2).spef) \
   LEVEL=hvar_fru VIEW=$(1) BLOCK_LIBS="$(call handoff_block_libs,hvar_fru,$(2))"
 define handoff_boundary
@@ -139,9 +142,9 @@ HANDOFF_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNER
   $(foreach level,$(LEVELS),$(foreach corner,$(CHECK_CORNERS),$(level)/clocks_$(corner)))
 .PHONY: handoff-checks
 handoff-checks:
-	-@$(MAKE) --no-print-directory checks-timing CHECK_INPUT=$(BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT)
+	-@$(MAKE) --no-print-directory checks-timing CHECK_INPUT=$(HANDOFF_INPUT) CHECK_OUT=$(HANDOFF_CHECK_OUT)
 	-@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory checks-clocks-$$level CHECK_INPUT=$(BUILD) CHECK_OUT=$(HANDOFF_CHECK_OUT); done
+	  $(MAKE) --no-print-directory checks-clocks-$$level CHECK_INPUT=$(HANDOFF_INPUT) CHECK_OUT=$(HANDOFF_CHECK_OUT); done
 
 # Everything handed over
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF)/lef/$(level).lef $(HANDOFF)/verilog/$(level).v \

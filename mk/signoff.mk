@@ -5,26 +5,34 @@
 # power read their runs. SIGNOFF_FLAGS adds options to every whole run, for
 # example --release --record for a release.
 SIGNOFF_TIMEOUT ?= 7200
-SIGNOFF_LEVELS := fru_context fru_bank hvar_fru
+SIGNOFF_LEVELS := fru_context fru_bank hvar_fru hvar_fru_eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_fru_context := 6
 SIGNOFF_JOBS_fru_bank := 8
 SIGNOFF_JOBS_hvar_fru := 14
+SIGNOFF_JOBS_hvar_fru_eco := 14
 
-.PHONY: signoff signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
-# The verdicts end the target: it fails unless every level says PASS or OPEN.
-signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-checks
+.PHONY: signoff signoff-checks signoff-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# The verdicts end the target: it fails unless every level says PASS or OPEN
+# and the own checks pass on the layouts of both releases.
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-checks signoff-eco-checks
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff-$$level.log 2>/dev/null); echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; done; \
-	status=$$(cat $(BUILD)/checks.status 2>/dev/null); echo "checks: exit $${status:-unknown}"; \
-	[ "$$status" = 0 ] || failed=1; exit $$failed
+	for checks in checks checks-eco; do \
+	  status=$$(cat $(BUILD)/$$checks.status 2>/dev/null); echo "$$checks: exit $${status:-unknown}"; \
+	  [ "$$status" = 0 ] || failed=1; done; exit $$failed
 
 # One level, from a clean build to GDS, then the whole run
 # A failing level does not stop the others, so that every level is judged
-# in one call; the verdicts are read at the end.
+# in one call; the verdicts are read at the end. The ECO's run follows the
+# top's, since both take most of the machine.
+signoff_inputs_fru_context := $(BUILD)/fru_context/6_final.gds
+signoff_inputs_fru_bank := $(BUILD)/fru_bank/6_final.gds
+signoff_inputs_hvar_fru := $(BUILD)/hvar_fru/6_final.gds signoff-fru_context signoff-fru_bank abstract-fru_context abstract-fru_bank
+signoff_inputs_hvar_fru_eco := eco $(ECO_TOP)/1_synth.v signoff-hvar_fru
 define signoff_level
-signoff-$(1): $(BUILD)/$(1)/6_final.gds $(if $(filter hvar_fru,$(1)),signoff-fru_context signoff-fru_bank abstract-fru_context abstract-fru_bank)
+signoff-$(1): $(signoff_inputs_$(1))
 	@echo "$(1): sign-off"
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1
 	@tail -1 $(BUILD)/signoff-$(1).log
@@ -35,6 +43,9 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 # They read the same netlists and layouts as the whole runs, and run beside
 # the top's run.
 # A failing check is read at the end, so that it does not stop the top's run.
-signoff-checks: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS))
+signoff-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS))
 	@rm -f $(BUILD)/checks.status
 	$(MAKE) checks; echo $$? > $(BUILD)/checks.status
+signoff-eco-checks: eco signoff-checks
+	@rm -f $(BUILD)/checks-eco.status
+	$(MAKE) eco-checks; echo $$? > $(BUILD)/checks-eco.status
