@@ -118,8 +118,13 @@ functional mode and are given 40% of their clock's period, so that they are
 not left unconstrained. Every input, clocks and resets included, is driven by
 ``BUFx4_ASAP7_75t_L``, and every output carries 10 fF.
 
-In shift mode every port of the top takes 4,000 ps outside (40% of the 10 ns
-shift period), with minimum delays of 0.
+In shift mode the scan ports count from the clock at its pin, as the tester
+times them: ``scan_in`` changes from 1,000 to 4,000 ps after the edge, and
+``scan_out`` is strobed 4,000 ps before the next edge (minimum delay 0). Every
+other port of the top takes 4,000 ps outside (40% of the 10 ns shift period)
+from the mean clock arrival, with minimum delays of 0. The ``tester`` file of
+the project's flat check times every port from the pin, with inputs changing
+from 1,000 ps.
 
 Partition budgets
 -----------------

@@ -568,7 +568,9 @@ hvar_fru:lock: the lock can't be left open``). The shift mode of sign-off
 counts from the mean again, and the tester's timing against the clock pin
 is judged by the project's flat check in its mode ``tester`` (e9f2467). The
 top's whole run was made again on e9f2467, whose design files equal those of
-adf8320 but for that configuration and the shift constraints.
+adf8320 but for that configuration and the shift constraints. Release 1.1
+times the scan ports against the pin in sign-off's shift mode, from the
+specification's own limits (section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -761,10 +763,10 @@ partition rules); on the release layouts the bank's fast view gives
 
 The review's C3 asks for the scan ports to be timed against the clock pin
 in shift mode. With sign-off 1.6d, ``against = "pin"`` in the project's
-shift-mode port entry still fails the lock check (``fail against: 1 files
+shift-mode port entry failed the lock check (``fail against: 1 files
 that are not locked set timing.port.against, which moves the locked
-budgets: signoff/hvar_fru.toml``), and a pending row for it is refused
-(``SIGNOFF ERROR: signoff/pending: hvar_fru:lock:against: the lock can't
-be left open``), as at the first release build. Sign-off's shift mode
-therefore still counts from the mean, and the project's flat check times
-the tester's view against the pin (mode ``tester``).
+budgets: signoff/hvar_fru.toml``), and a pending row for it was refused,
+as at the first release build. Release 1.1 closes the item: the
+specification's own limits now give the scan ports their shift budgets
+against the pin, and the shift constraints count the scan ports from the
+pin (section Release 1.1).
