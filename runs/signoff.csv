@@ -45,3 +45,19 @@ hvar_fru,setup_slack_ns,0.048831
 hvar_fru,synth_cells,35884
 hvar_fru,timed_endpoints,79142
 hvar_fru,wire_length_um,1.30136e+06
+hvar_fru_eco,bench_egress_beats_per_kcycle,914
+hvar_fru_eco,bench_ingress_beats_per_kcycle,955
+hvar_fru_eco,bench_verdict_latency_cycles,2
+hvar_fru_eco,cell_area_um2,11786.8
+hvar_fru_eco,core_area_um2,174498
+hvar_fru_eco,die_area_um2,176418
+hvar_fru_eco,excepted_endpoints,2780
+hvar_fru_eco,exceptions,14
+hvar_fru_eco,hold_slack_ns,0.009105
+hvar_fru_eco,max_delays_ns,10.853
+hvar_fru_eco,period_ns,0.853
+hvar_fru_eco,power_mw,327.763
+hvar_fru_eco,setup_slack_ns,0.048831
+hvar_fru_eco,synth_cells,36023
+hvar_fru_eco,timed_endpoints,79142
+hvar_fru_eco,wire_length_um,1.30156e+06
