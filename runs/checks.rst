@@ -527,6 +527,49 @@ above, on the same layouts. Against it, the flat hold at the fast corner
 fell from +4.8 to +3.3 ps at ``out_data[453]``, and the flat setup rose from
 +4.5 to +13.1 ps.
 
+Release build of edd1bf0 (release 1.1)
+--------------------------------------
+
+``make -j 3 signoff SIGNOFF_FLAGS=--record`` of commit edd1bf0 in a fresh
+clone, with an empty build folder, rebuilt every level of release 1.0,
+applied the ring frame ECO to the routed top (``ring_eco.rst``), and ran the
+project's checks on both layouts of the top: ``make checks`` (exit 0) and
+``make eco-checks``, the same checks of the top with the ECO's top and the
+partitions of the same build, and the four-state core reset run of the
+patched bench (exit 0). The 1.0 top's DEF equals that of the development
+build of the ECO (equal checksums), and its figures equal those of the
+release build of 04d7cc9 above.
+
+The ECO changes none of the figures in the table above, apart from those
+below. Flat setup and hold in every mode, insertion, skew, the partitions'
+means, the facing pairs, the scan chains, the SLVT share, the hold cells and
+the channels are the same on both layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 top
+     - ECO top
+   * - top's cells without fill (area check)
+     - 75,890
+     - 75,896
+   * - ``ring_clk`` port registers from the mean, slow corner
+     - 37, -2.8 to +7.3 ps
+     - 39, -2.8 to +8.8 ps
+   * - ``ring_clk`` port registers from the mean, fast corner
+     - 37, -7.0 to +0.9 ps
+     - 39, -7.1 to +1.6 ps
+   * - ``clk`` port registers from the mean, fast corner
+     - -8.8 to +10.6 ps
+     - -8.7 to +10.6 ps
+   * - latest ``ring_clk`` insertion, slow corner
+     - 232.5 ps
+     - 234.1 ps
+
+The two stage 1 position flops now read ``ring_in_valid`` and count as port
+registers of the ring.
+
 Not checked
 -----------
 

@@ -365,6 +365,16 @@ reserve. DRC is the router's own check of the final database.
      - 0
      - 12,067
      - 220,370 with fill
+   * - edd1bf0
+     - hvar_fru
+     - ring frame ECO, GDS
+     - +44.9
+     - 0
+     - +9.3
+     - not run (19 nets routed again)
+     - 0
+     - 12,068
+     - 220,379 with fill
 
 The rows of ce6123c and 81c8ba7 join the new grid, the scan order by clock
 leaf and the matched trunks in one flow, at 8 threads. On ce6123c the
@@ -429,6 +439,11 @@ layout equals that of 2ee858b. The 8ffe1f0 row repairs routed setup 45 ps
 past the limit in place of 15, for the flat check's output budgets (record
 "Partition clock plan", Facing clock ECO).
 
+The edd1bf0 row is the release 1.1 ECO on the routed top of release 1.0,
+from the release build of that commit (record ``ring_eco.rst``): 8 gates
+added in free sites and 2 inverters removed, with no placed cell moved;
+the flow's slacks are those of the 1.0 top.
+
 The debc4fd row ran at 4 layout threads on the final partitions' views of
 410a863 and stops at the flow's final stage (no GDS); it carries the
 partitions' new clock trunks. Its trials, among them the taps that stopped
@@ -436,5 +451,6 @@ at the routed hold stage's gate, are in the record "Partition clock plan".
 
 Records: ``context_floorplan.rst``, ``top_strip.rst``, ``bank_outline.rst``,
 ``top_size.rst``, ``context_route.rst``, ``bank_route.rst``, ``top_route.rst``,
-``top_clock.rst``, ``top_hold.rst``, ``top_ir.rst``, ``clock_plan.rst``.
+``top_clock.rst``, ``top_hold.rst``, ``top_ir.rst``, ``clock_plan.rst``,
+``ring_eco.rst``.
 Sign-off runs are summarized in ``signoff_runs.rst``.
