@@ -21,7 +21,8 @@ over. Each side is held to its own share by the sign-off of its level. The
 bank's figures are the worst of its four copies.
 
 The figures come from ``make handoff`` of commit 1a33b6b on the layouts of
-the release build (``make signoff`` of commit 04d7cc9), in
+release 1.0; ``make handoff`` of commit 5a90f66, with the top from the
+release 1.1 ECO, gave the same table. Both are in
 ``build/handoff/reports/budgets.txt``. You can write the table again with
 ``make build/handoff/reports/budgets.txt``, which runs
 ``scripts/boundary_timing.tcl`` flat at both corners and

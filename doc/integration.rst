@@ -67,18 +67,19 @@ corner.
    * - Top's ``clk`` port registers, from that mean (project's check)
      - -16.0 to +14.5 ps
      - not measured
-     - -8.8 to +10.6 ps
+     - -8.7 to +10.6 ps
    * - Mean arrival of the ``ring_clk`` registers (sign-off)
-     - 224.0 ps
+     - 224.1 ps
      - 168.7 ps
      - 137.4 ps
    * - ``ring_clk`` port registers, from that mean (project's check)
-     - -2.8 to +7.3 ps
+     - -2.8 to +8.8 ps
      - not measured
-     - -7.0 to +0.9 ps
+     - -7.1 to +1.6 ps
 
-The means come from the top's whole sign-off run of the release build
-(``make signoff`` of commit 04d7cc9), and the port registers' spread from
+The means come from the whole sign-off run of the release 1.1 top (the
+ECO's configuration) in the release build of commit edd1bf0, and the port
+registers' spread from
 the project's flat clock check on the same layouts, which takes the mean of
 early and late arrival with the derates applied. The insertion delay of
 every flop and SRAM clock pin is at most 468.0 ps at the slow corner with
@@ -328,7 +329,10 @@ Views
 =====
 
 ``make handoff`` writes the views of all three levels into
-``build/handoff`` from the final database of each level in the build folder.
+``build/handoff`` from the final database of each level: the partitions
+from the build folder, and the top of release 1.1 from the ECO's folder
+(``build/eco``), where ``make eco`` applies the ring frame change to the
+routed top of release 1.0.
 It never runs a layout step. A view is written again only when its level's
 final database, its constraints or its script have changed, and each file can
 also be made alone by its path, for example ``make

@@ -13,6 +13,10 @@ the fast corner through its pins were compared
 (``build/handoff/reports/abstract_vs_flat.txt``, quoted below). Slacks are in
 ps.
 
+``make handoff`` of commit 5a90f66 on the layouts of release 1.1 (the
+release build of edd1bf0, with the top from the ECO) wrote the same tables
+of boundary timing, in 426 s with exit 0.
+
 =========  =========  ==========  =====  =====  ============  =========  ==========================
 Instance   Direction  Check       Views  Flat   Flat - views  Over 5 ps  Worst group (views / flat)
 =========  =========  ==========  =====  =====  ============  =========  ==========================

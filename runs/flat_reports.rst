@@ -6,6 +6,10 @@ layouts of the release build (``make signoff`` of commit 04d7cc9) in 465 s
 at 4 threads, beside the partitions' release runs. It wrote every view and
 report, and ended with exit 0.
 
+``make handoff`` of commit 5a90f66 on the layouts of release 1.1 (the
+release build of edd1bf0, with the top from the ECO) wrote the same tables
+of boundary timing, in 426 s with exit 0.
+
 Flat timing
 -----------
 

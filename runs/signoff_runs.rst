@@ -770,3 +770,90 @@ as at the first release build. Release 1.1 closes the item: the
 specification's own limits now give the scan ports their shift budgets
 against the pin, and the shift constraints count the scan ports from the
 pin (section Release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the ring node by an ECO on the routed top of release 1.0
+(``ring_eco.rst``), and sign-off's shift mode times the scan ports against
+the clock pin from the specification's limits (``scan_in*`` from 1.0 to 4.0
+ns after the edge, ``scan_out*`` strobed 4.0 ns before the next edge, against
+the pin). The shift constraints of the top count the scan ports from the
+pin and the functional ports from the mean, as before. The layout flow reads
+only the functional constraints, so the 1.0 databases are unchanged. On the
+layouts of f8ffb42 the top's sdc, slack and constrained checks passed with
+the new constraints (sdc 21 of 21 items, slack 36 of 36).
+
+``make -j 3 signoff SIGNOFF_FLAGS=--record`` of commit edd1bf0 ran in a
+fresh clone with an empty build folder, in 123 minutes: every level of release
+1.0 from its RTL to GDS, the ECO on the routed top, the project's checks on
+both layouts of the top (``checks.rst``, Release build of edd1bf0), and a
+whole run of each level and of the ECO's configuration
+(``signoff/hvar_fru_eco.toml``). The partitions' and the 1.0 top's figures
+equal those of the release build of 04d7cc9, so ``signoff.csv`` changed
+only by the ECO's row (5a90f66).
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   fru_bank: SIGNOFF PASS fru_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   hvar_fru: SIGNOFF PASS hvar_fru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   hvar_fru_eco: SIGNOFF PASS hvar_fru_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: exit 0
+   checks-eco: exit 0
+
+The ECO's run proves the ECO netlist against the patched RTL (rtl, 6 of 6
+items) and against its resynthesis (equiv, 6 of 6), and its frozen check
+against the 1.0 routed top keeps ports, pin order, outline, clock tree and
+placement, with the two removed inverters excepted. Its figures against the
+1.0 top's run of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hvar_fru (1.0)
+     - hvar_fru_eco (1.1)
+   * - setup slack, hold slack
+     - +48.8 ps, +9.1 ps
+     - +48.8 ps, +9.1 ps
+   * - cell area (top, without fill)
+     - 11,786 um2
+     - 11,787 um2
+   * - synthesized cells
+     - 35,884
+     - 36,023 (the patched RTL's resynthesis)
+   * - wire
+     - 1.3014e+06 um
+     - 1.3016e+06 um
+   * - power, static drop
+     - 327.76 mW, 1.15%
+     - 327.76 mW, 1.15%
+   * - mutants, control mutants
+     - 90%, 85%
+     - 90%, 85%
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 8, 2, 0; 24 (goals 8, 2, 0, 29)
+
+The ECO's mutants are drawn over the patched RTL, and the survivors are
+those of release 1.0 (0, 4, 9, 95, 102, 109; sections Bank mutants after
+the final runs and Top mutants after the reset and lookup cases). Coverage
+passes at the same bar.
+
+On the record commit, in the same clone and on the same layouts, ``signoff
+run --release`` of each configuration passed, each with its own ``--out``
+folder. The two partitions' runs went beside the top's runs, at 4 and 3
+jobs; a first start of the bank's run beside the ECO's record run was
+stopped when the machine's free memory fell under 3 GB, and run again:
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   fru_bank: SIGNOFF PASS fru_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   hvar_fru: SIGNOFF PASS hvar_fru: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   hvar_fru_eco: SIGNOFF PASS hvar_fru_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In the top's and the ECO's release runs the mutant check caught 27 of 30
+and 17 of 20 in control logic, as in the record runs. ``make handoff`` of
+5a90f66 then wrote every view, with the top from the ECO, in 426 s (exit 0).
