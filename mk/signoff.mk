@@ -1,10 +1,13 @@
 # Sign-off of every level
 
-# The partitions' whole runs go side by side, each on part of the machine;
-# the top's run waits for both, because its check of the levels and its
-# power read their runs. SIGNOFF_FLAGS adds options to every whole run, for
-# example --release --record for a release.
-SIGNOFF_TIMEOUT ?= 7200
+# Every layout is built first, then the partitions' whole runs go side by
+# side with the machine to themselves, because the bank's slow-corner
+# timing audits take about an hour on one core each and slow down badly on
+# a crowded machine. The top's run and the own checks follow, since the
+# top's check of the levels and its power read the partitions' runs.
+# SIGNOFF_FLAGS adds options to every whole run, for example --release
+# --record for a release.
+SIGNOFF_TIMEOUT ?= 18000
 SIGNOFF_LEVELS := fru_context fru_bank hvar_fru hvar_fru_eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_fru_context := 6
@@ -12,16 +15,21 @@ SIGNOFF_JOBS_fru_bank := 8
 SIGNOFF_JOBS_hvar_fru := 14
 SIGNOFF_JOBS_hvar_fru_eco := 14
 
-.PHONY: signoff signoff-checks signoff-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-layouts signoff-partitions signoff-checks signoff-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # The verdicts end the target: it fails unless every level says PASS or OPEN
 # and the own checks pass on the layouts of both releases.
-signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-checks signoff-eco-checks
+signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) signoff-partitions
+	$(MAKE) SIGNOFF_PARTITIONS_DONE=1 signoff-hvar_fru signoff-hvar_fru_eco signoff-checks signoff-eco-checks
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff-$$level.log 2>/dev/null); echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; done; \
 	for checks in checks checks-eco; do \
 	  status=$$(cat $(BUILD)/$$checks.status 2>/dev/null); echo "$$checks: exit $${status:-unknown}"; \
 	  [ "$$status" = 0 ] || failed=1; done; exit $$failed
+signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS)) eco
+signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 
 # One level, from a clean build to GDS, then the whole run
 # A failing level does not stop the others, so that every level is judged
@@ -29,12 +37,15 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-checks signoff-eco-chec
 # top's, since both take most of the machine.
 signoff_inputs_fru_context := $(BUILD)/fru_context/6_final.gds
 signoff_inputs_fru_bank := $(BUILD)/fru_bank/6_final.gds
-signoff_inputs_hvar_fru := $(BUILD)/hvar_fru/6_final.gds signoff-fru_context signoff-fru_bank abstract-fru_context abstract-fru_bank
+# Within make signoff the partitions' runs have ended before the top's make
+# starts, and SIGNOFF_PARTITIONS_DONE keeps them from running again.
+signoff_inputs_hvar_fru := $(BUILD)/hvar_fru/6_final.gds $(if $(SIGNOFF_PARTITIONS_DONE),,$(addprefix signoff-,$(PARTITIONS))) $(addprefix abstract-,$(PARTITIONS))
 signoff_inputs_hvar_fru_eco := eco $(ECO_TOP)/1_synth.v signoff-hvar_fru
 define signoff_level
 signoff-$(1): $(signoff_inputs_$(1))
 	@echo "$(1): sign-off"
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1
+	-python3 scripts/signoff_times.py build/signoff/$(1) 8 > $(BUILD)/signoff-$(1).times
 	@tail -1 $(BUILD)/signoff-$(1).log
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))

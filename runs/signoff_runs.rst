@@ -857,3 +857,60 @@ stopped when the machine's free memory fell under 3 GB, and run again:
 In the top's and the ECO's release runs the mutant check caught 27 of 30
 and 17 of 20 in control logic, as in the record runs. ``make handoff`` of
 5a90f66 then wrote every view, with the top from the ECO, in 426 s (exit 0).
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+A second ``make -j 3 signoff`` of 23675f5, in a fresh clone with an empty
+build folder, took 207 minutes, and for 20 of
+them three other sign-off runs shared the machine. fru_context said SIGNOFF
+PASS (27 passed). fru_bank said SIGNOFF FAIL: its timing group (clocks, sdc,
+constrained, exceptions) stopped with "openroad had not finished after 60
+minutes" on the func/SS audit, and the record check then missed the three
+figures that the group measures. Its other 22 checks passed with the figures
+of the release build (setup +28.9 ps, hold +9.0 ps, 63.01 mW, mutants 26 and
+19, coverage 99.3% and 97.8%). hvar_fru (28 passed) and hvar_fru_eco (29
+passed) failed only the levels check, on the bank's verdict, and their
+figures equal the release build's (setup +48.8 ps, hold +9.1 ps, 327.76 mW).
+The project's checks passed on both tops. A second run of the bank's timing
+group alone on the same layout spent 58 minutes in the same audit, mostly on
+an idle machine, wrote no more of its table, and went on to the shift audit
+before an outer limit of two hours stopped it. Release 1.1 therefore does
+not repeat SIGNOFF PASS from a clean checkout on this machine.
+
+The longest tool runs of the release build of edd1bf0, from the dates of
+each tool's command and log files (``scripts/signoff_times.py
+build/signoff/LEVEL``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Longest tool runs
+   * - fru_context
+     - 20.1 min
+     - rule deck window 7, 8.3 min; equivalence, 7.3 min
+   * - fru_bank
+     - 52.0 min
+     - timing audit func/SS, 42.0 min; shift/SS, 38.5 min; activity build,
+       13.3 min
+   * - hvar_fru
+     - 36.5 min
+     - timing audit shift/SS, 15.7 min; func/SS, 15.5 min
+   * - hvar_fru_eco
+     - 28.2 min
+     - timing audit func/SS, 11.1 min; shift/SS, 10.7 min
+
+The audits run one thread each, so their time follows the machine's load
+and memory traffic more than the job count: 42 minutes in the release build
+with the top's layout and checks beside it, 58 minutes and more in the runs
+above. Sign-off's default time-out for a tool is one hour. Each
+configuration now sets a ``patience`` that leaves room over its longest
+run: 3 for the bank (three hours), 2 for the context and the top. ``make
+signoff`` builds every layout first, then runs the partitions' whole runs
+side by side with the machine to themselves, and only then the top's run
+and the project's checks, so that no layout run shares the machine with a
+partition's audit. Each level's tool times are written beside its log
+(``build/signoff-LEVEL.times``), and the release build's times are given in
+its section below.

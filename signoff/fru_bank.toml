@@ -2,6 +2,11 @@
 include = "signoff/fru_bank.limits.toml"
 design = "designs/fru_bank.json"
 
+# Tool time-outs, three times the default hour
+# The slow corner's timing audit of each mode takes 42 to 60 minutes on
+# this machine, one thread each, which the default hour does not cover.
+patience = 3
+
 [files]
 synth = "build/fru_bank/1_synth.v"
 def = "build/fru_bank/6_final.def"

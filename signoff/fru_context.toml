@@ -2,6 +2,11 @@
 include = "signoff/fru_context.limits.toml"
 design = "designs/fru_context.json"
 
+# Tool time-outs, twice the default hour
+# The longest tool run (a window of the rule deck) takes about 8 minutes;
+# the margin covers a machine shared with the top's checks.
+patience = 2
+
 [files]
 synth = "build/fru_context/1_synth.v"
 def = "build/fru_context/6_final.def"

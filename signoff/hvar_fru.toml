@@ -2,6 +2,11 @@
 include = ["signoff/hvar_fru.limits.toml", "signoff/hvar_fru_$blocks.toml", "signoff/hvar_fru_design.toml"]
 design = "designs/hvar_fru.json"
 
+# Tool time-outs, twice the default hour
+# The slow corner's timing audits take about 16 minutes and the fault runs
+# repeat the bench; the margin covers a machine shared with the own checks.
+patience = 2
+
 # Partitions as hardened blocks with their views, or as black boxes with no
 # views yet (-D blocks=bare) for an early run before the abstracts exist
 [vars]
