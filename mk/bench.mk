@@ -8,11 +8,9 @@ BENCH_PERIOD_NS ?= 0.853
 BENCH_SEED ?= 1
 
 # Sources: the design, the macro and clock-gate models, the reference model
-# and the bench, packages first. BENCH_SOURCE names a folder that holds
-# another copy of them, such as the patched one of release 1.1.
-BENCH_SOURCE ?=
+# and the bench, packages first.
 BENCH_MODELS := $(sort $(wildcard model/sram/*.sv model/cells/*.sv))
-BENCH_FILES = $(addprefix $(BENCH_SOURCE),$(RTL_hvar_fru) $(BENCH_MODELS) model/fru_ref_model.sv tb/fru_tb_pkg.sv tb/hvar_fru_tb.sv)
+BENCH_FILES = $(RTL_hvar_fru) $(BENCH_MODELS) model/fru_ref_model.sv tb/fru_tb_pkg.sv tb/hvar_fru_tb.sv
 BENCH_DATA := tests/cases/policy_cases.txt
 
 # Runs, named by their +test= plusarg

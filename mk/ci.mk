@@ -48,7 +48,7 @@ ci-rest:
 ci-build: ci-flow synth-fru_context synth-hvar_fru
 
 # Longest first
-ci-lanes: ci-checks-fru_bank ci-checks-hvar_fru_eco ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan
+ci-lanes: ci-checks-fru_bank ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan
 
 ci-checks: $(addprefix ci-checks-,$(CI_LEVELS))
 

@@ -6,9 +6,7 @@
 # files stands in for them, so that a view is written again only when its
 # level's layout, its constraints or its script changes.
 HANDOFF := $(BUILD)/handoff
-# Release 1.1 hands over the top from the ECO's folder, whose partitions are
-# those of this build.
-HANDOFF_INPUT := $(ECO_BUILD)
+HANDOFF_INPUT := $(BUILD)
 HANDOFF_SRAMS := 28
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_CORNERS := slow fast

@@ -8,39 +8,35 @@
 # SIGNOFF_FLAGS adds options to every whole run, for example --release
 # --record for a release.
 SIGNOFF_TIMEOUT ?= 18000
-SIGNOFF_LEVELS := fru_context fru_bank hvar_fru hvar_fru_eco
+SIGNOFF_LEVELS := fru_context fru_bank hvar_fru
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_fru_context := 6
 SIGNOFF_JOBS_fru_bank := 8
 SIGNOFF_JOBS_hvar_fru := 14
-SIGNOFF_JOBS_hvar_fru_eco := 14
 
-.PHONY: signoff signoff-layouts signoff-partitions signoff-checks signoff-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-layouts signoff-partitions signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # The verdicts end the target: it fails unless every level says PASS or OPEN
-# and the own checks pass on the layouts of both releases.
+# and the own checks pass.
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) signoff-partitions
-	$(MAKE) SIGNOFF_PARTITIONS_DONE=1 signoff-hvar_fru signoff-hvar_fru_eco signoff-checks signoff-eco-checks
+	$(MAKE) SIGNOFF_PARTITIONS_DONE=1 signoff-hvar_fru signoff-checks
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff-$$level.log 2>/dev/null); echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; done; \
-	for checks in checks checks-eco; do \
-	  status=$$(cat $(BUILD)/$$checks.status 2>/dev/null); echo "$$checks: exit $${status:-unknown}"; \
-	  [ "$$status" = 0 ] || failed=1; done; exit $$failed
-signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS)) eco
+	status=$$(cat $(BUILD)/checks.status 2>/dev/null); echo "checks: exit $${status:-unknown}"; \
+	[ "$$status" = 0 ] || failed=1; exit $$failed
+signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS))
 signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 
 # One level, from a clean build to GDS, then the whole run
 # A failing level does not stop the others, so that every level is judged
-# in one call; the verdicts are read at the end. The ECO's run follows the
-# top's, since both take most of the machine.
+# in one call; the verdicts are read at the end.
 signoff_inputs_fru_context := $(BUILD)/fru_context/6_final.gds
 signoff_inputs_fru_bank := $(BUILD)/fru_bank/6_final.gds
 # Within make signoff the partitions' runs have ended before the top's make
 # starts, and SIGNOFF_PARTITIONS_DONE keeps them from running again.
 signoff_inputs_hvar_fru := $(BUILD)/hvar_fru/6_final.gds $(if $(SIGNOFF_PARTITIONS_DONE),,$(addprefix signoff-,$(PARTITIONS))) $(addprefix abstract-,$(PARTITIONS))
-signoff_inputs_hvar_fru_eco := eco $(ECO_TOP)/1_synth.v signoff-hvar_fru
 define signoff_level
 signoff-$(1): $(signoff_inputs_$(1))
 	@echo "$(1): sign-off"
@@ -57,6 +53,3 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 signoff-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS))
 	@rm -f $(BUILD)/checks.status
 	$(MAKE) checks; echo $$? > $(BUILD)/checks.status
-signoff-eco-checks: eco signoff-checks
-	@rm -f $(BUILD)/checks-eco.status
-	$(MAKE) eco-checks; echo $$? > $(BUILD)/checks-eco.status
