@@ -15,8 +15,24 @@ module fru_sram_64x256 (
 
   assign macro_ce = ce & ~scan_en;
 
-  fakeram7_64x256 u_sram (
+  // Clock the macro only in a cycle that accesses it
+  // The gate opens on the chip enable of the same cycle, so no access
+  // moves. Shift opens it through the test enable, and the chip enable
+  // held low above keeps the macro idle there. Its output keeps the last
+  // read while the clock is stopped, as with the chip enable low.
+  logic macro_clk;
+
+  fru_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .scan_en(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  assert property (@(posedge macro_clk) ce || scan_en);
+
+  fakeram7_64x256 u_sram (
+    .clk(macro_clk),
     .ce_in(macro_ce),
     .we_in(we),
     .addr_in(addr),
