@@ -105,7 +105,7 @@ $(BUILD)/$(1)/$(5): private export STAGE_INPUT = $(4)
 endef
 
 # Levels whose scan chains are stitched again by clock leaf behind the tree
-SCAN_REORDER_LEVELS := hvar_fru
+SCAN_REORDER_LEVELS := hvar_fru fru_bank fru_context
 
 # Levels whose registers that face a partition get a clock ECO on the routed
 # layout, from the partitions' tables of port register arrivals

@@ -4,15 +4,20 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # Find the scan pins and ports that a net reaches through buffers
-# Repair may have buffered a scan net since the chains were stitched.
+# Repair may have buffered a scan net since the chains were stitched, with
+# buffers or with pairs of inverters, so the walk counts inverters and
+# takes only pins reached through an even number.
 proc scan_loads {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach port [$net getBTerms] {
       if {[string match scan_out* [$port getName]]} {
+        if {$inverted} {
+          error "[$port getName] is reached through an odd number of inverters"
+        }
         lappend found $port
       }
     }
@@ -23,11 +28,15 @@ proc scan_loads {net} {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+        if {$inverted} {
+          error "[$inst getName]/SI is reached through an odd number of inverters"
+        }
         lappend found $term
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $parity]
           }
         }
       }
@@ -60,7 +69,7 @@ proc scan_tail {port} {
   return $path
 }
 
-# Remove buffers that drive nothing, and their nets
+# Remove buffers and inverters that drive nothing, and their nets
 proc remove_idle {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -72,7 +81,7 @@ proc remove_idle {net} {
     }
     set driver [$term getInst]
   }
-  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
     return
   }
   set input [[$driver findITerm A] getNet]

@@ -37,6 +37,10 @@ set scan_chains {clk {0 1 2 3}}
 set scan_column_width 3.0
 set scan_partitions {}
 
+# Behind the tree the chains are stitched again leaf by leaf, as at the top,
+# in columns about as wide as a leaf's flops spread.
+set scan_leaf_column_width 10.8
+
 # Clock tree
 # The bound on skew is less than half of the specification's 100 ps window,
 # which the top's trunk and routing share.
