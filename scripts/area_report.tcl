@@ -8,6 +8,12 @@ set widest_channel_um 12.0
 set slvt_limit_pct 28.0
 set hold_limit_pct 10.0
 
+# Targets of release 1.2 against release 1.1
+# Hold cells of the whole design at most half of 1.1's 92,000, and no
+# level's hold share of cell area above its 1.1 figure.
+set whole_hold_limit 46000
+set hold_share_limit_pct {fru_context 4.39 fru_bank 8.68 hvar_fru 5.19}
+
 # Levels, their partitions and the copies of each
 set partition_modules {hvar_fru {fru_context fru_bank} fru_context {} fru_bank {}}
 
@@ -121,7 +127,7 @@ foreach partition [dict get $partition_modules $level] {
 set report [open $out/area.txt w]
 puts $report "# Area figures of $level and its partitions, from [source_name]"
 puts $report "level\tcopies\tcells\tcell_um2\ttap_um2\tmacro_um2\tslvt_cells\tslvt_pct\thold_cells\thold_um2\thold_pct"
-set whole [dict create logic 0 slvt 0 used 0.0]
+set whole [dict create logic 0 slvt 0 hold 0 used 0.0]
 foreach module $modules {
   set tally [dict get $tallies $module]
   set count [dict get $copies $module]
@@ -144,7 +150,14 @@ foreach module $modules {
   } else {
     pass "$module: [dict get $tally hold] hold cells take [format %.2f $hold_pct]% of the cell area"
   }
+  set share_limit [dict get $hold_share_limit_pct $module]
+  if {$hold_pct > $share_limit} {
+    fail "$module: hold cells take [format %.2f $hold_pct]% of the cell area, over the $share_limit% of release 1.1"
+  } else {
+    pass "$module: hold cells take [format %.2f $hold_pct]% of the cell area, within the $share_limit% of release 1.1"
+  }
   dict incr whole logic [expr {$count * $logic}]
+  dict incr whole hold [expr {$count * [dict get $tally hold]}]
   dict incr whole slvt [expr {$count * [dict get $tally slvt]}]
   dict set whole used [expr {[dict get $whole used] + $count * ([dict get $tally logic_area] + [dict get $tally tap_area] + [dict get $tally macro_area])}]
 }
@@ -152,7 +165,12 @@ foreach module $modules {
 # Judge the whole design
 if {[llength $modules] > 1} {
   set slvt_pct [expr {100.0 * [dict get $whole slvt] / [dict get $whole logic]}]
-  puts $report [format "whole\t\t%d\t\t\t\t%d\t%.2f" [dict get $whole logic] [dict get $whole slvt] $slvt_pct]
+  puts $report [format "whole\t\t%d\t\t\t\t%d\t%.2f\t%d" [dict get $whole logic] [dict get $whole slvt] $slvt_pct [dict get $whole hold]]
+  if {[dict get $whole hold] > $whole_hold_limit} {
+    fail "whole design: [dict get $whole hold] hold cells, over $whole_hold_limit"
+  } else {
+    pass "whole design: [dict get $whole hold] hold cells, within $whole_hold_limit"
+  }
   if {$slvt_pct > $slvt_limit_pct} {
     fail "whole design: SLVT on [format %.1f $slvt_pct]% of [dict get $whole logic] cells, over $slvt_limit_pct%"
   } else {

@@ -16,3 +16,10 @@ blocks = "views"
 synth = "build/hvar_fru/1_synth.v"
 def = "build/hvar_fru/6_final.def"
 gds = "build/hvar_fru/6_final.gds"
+
+# Release 1.2 power target
+# The whole design at most 262 mW, 20% below release 1.1's 327.76 mW on the
+# same workload run, period, corner and SRAM figures.
+[[goal]]
+figure = "power_mw"
+max = 262
