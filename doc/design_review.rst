@@ -300,6 +300,50 @@ rejected, and its row gives the reason.
        registers to their defaults in any case.
      - ``ring_reset`` of the release 1.1 testbench (a ring reset right after
        a reply decision), which checks every word that leaves.
+   * - P1
+     - A load enable written as ``if (valid) q <= d`` gives no clock gate,
+       because synthesis maps none. It becomes a hold mux on every bit,
+       which adds cells, saves no clock power and puts logic between a
+       partition pin and its register.
+     - serious
+     - Every new gate is an explicit instance of the project's clock-gate
+       wrapper in the RTL, enabled by the group's load condition, forced
+       open while its domain is in reset, with ``scan_en`` as test enable.
+       A pin register keeps its D pin on the partition pin.
+     - Synthesis counts of clock gates, registers and cells against release
+       1.1, the workload power by class, and the scan shift through every
+       chain (``runs/power_recovery.rst``; the project's scan check).
+   * - P2
+     - An enable one cycle early cannot serve the row macros: a new
+       context's first beat evicts a row whose write-back enables the
+       coverage and page-table macros in the cycle of the take.
+     - minor
+     - Each SRAM's gate opens on the macro's own chip enable of the same
+       cycle, and no access moves to another cycle.
+     - Setup at the gate enables in every sign-off run, and the ``pool``
+       and ``lookup`` runs of the testbench. Whether those runs follow an
+       eviction with overlapping beats of the evicted context, with evasion
+       checked, has not been traced; the README lists it as open.
+   * - P3
+     - A macro gate held closed in shift ties its test enable low, against
+       the rule that every clock gate's test enable is ``scan_en``, and
+       leaves macro clock pins unclocked in a mode whose constraints assume
+       every gate open.
+     - minor
+     - The SRAM gates take ``scan_en`` as test enable. The macro is clocked
+       in shift and stays idle because its chip enable is held low there,
+       as in release 1.1.
+     - Shift-mode timing in sign-off and the scan shift simulation of the
+       project's checks.
+   * - P4
+     - A mutant that sticks a new gate's enable high leaves every port as in
+       release 1.1, so the testbench cannot catch it.
+     - minor
+     - Each new gate has an assertion in the RTL, outside synthesis: a
+       gated group changes only in a cycle with its enable high, and a
+       macro's clock rises only with its chip enable or ``scan_en`` high.
+     - The mutant runs of release 1.2, with the survivors listed by module
+       (``runs/power_recovery.rst``).
 
 The testbench holds every run named above, and the directed case of each
 serious finding of R1 to R22 prints its name when it starts. The cases named
