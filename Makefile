@@ -95,7 +95,7 @@ endef
 
 # Layout stage: level, stage, script, input, output
 define layout_stage
-$(BUILD)/$(1)/$(2).digest: $(4) flow/$(3).tcl flow/load.tcl $(wildcard flow/$(1)/*.tcl) \
+$(BUILD)/$(1)/$(2).digest: $(4) flow/$(3).tcl flow/load.tcl $(wildcard flow/$(1)/*.tcl flow/$(1)/*.txt) \
   $(call sdc_flow,$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(if $(filter 4_% 5_% 6_%,$(2)),$(LATE_STAGE_FILES) $(FAST_BLOCK_LIBS_$(1))) FORCE
 	$$(call digest,$(LAYOUT_VERSION) $(LAYOUT_THREADS) $$(CELL_LIBS) $$(SDC_FILES) $(PNR_DONT_USE))
 $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/$(2).digest

@@ -17,6 +17,38 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Place macros, blocks and pins
 source flow/$level/floorplan.tcl
 
+# Put every signal pin back where release 1.1 has it
+# The pin placer follows the netlist, so a new netlist moves the pins. The
+# level's table holds the routed pins of release 1.1, which the block's
+# abstract and the top's floorplan must keep.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set placed_pins {}
+foreach line [split [read [set table [open flow/$level/pins.txt]]] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer x0 y0 x1 y1
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "pin table names $name, which the design does not have"
+  }
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+  dict set placed_pins $name 1
+}
+close $table
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] ni {POWER GROUND} && ![dict exists $placed_pins [$port getName]]} {
+    error "pin [$port getName] is not in the pin table"
+  }
+}
+puts "Pins: [dict size $placed_pins] placed from the table of release 1.1"
+
 # Cut rows around macros and insert taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
