@@ -29,7 +29,7 @@ ci_early_options_hvar_fru := -D blocks=bare
 ci_timed = start=$$(date +%s); status=0; $(2) || status=$$?; \
   echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: ci ci-build ci-rest ci-lanes ci-checks ci-early ci-targets ci-scan
+.PHONY: ci ci-build ci-rest ci-lanes ci-checks ci-early ci-targets ci-scan ci-ring-node
 
 # Top beside the rest
 # make -j 3 runs the two, and the rest gets two lanes.
@@ -48,7 +48,7 @@ ci-rest:
 ci-build: ci-flow synth-fru_context synth-hvar_fru
 
 # Longest first
-ci-lanes: ci-checks-fru_bank ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan
+ci-lanes: ci-checks-fru_bank ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan ci-ring-node
 
 ci-checks: $(addprefix ci-checks-,$(CI_LEVELS))
 
@@ -76,3 +76,8 @@ ci-targets: $(BUILD)/fru_bank/3_place.def $(foreach level,$(CI_LEVELS),$(BUILD)/
 ci-scan: $(BUILD)/fru_bank/3_place.v
 	@echo "ci: scan shift through the placed chains of fru_bank, from $$(date -u +%H:%M:%S)"
 	@$(call ci_timed,scan shift,$(MAKE) --no-print-directory checks-scan-fru_bank CHECK_STAGE=3_place)
+
+# Random frames, cuts and ring resets through the ring node alone
+ci-ring-node:
+	@echo "ci: ring node bench, from $$(date -u +%H:%M:%S)"
+	@$(call ci_timed,ring node bench,$(MAKE) --no-print-directory bench-ring-node)

@@ -23,3 +23,36 @@ gds = "build/hvar_fru/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max = 262
+
+# Broken ring nodes, each caught by the ring reset run of the testbench
+# They are the six variants of release 1.1's ring frame change that were
+# first tried by hand, kept so that every whole run shows them caught.
+[[fault]]
+patch = "tests/faults/ring_no_gap_wait.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ring_wait_every_reset.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ring_reply_no_data.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ring_reply_no_address.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ring_address_valid_dropped.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/ring_endless_wait.patch"
+fails = "bench:run/test=ring_reset,seed=1"
+
+# Bench of the ring node alone, two nodes on one ring
+[[extra_bench]]
+top = "ring_node_tb"
+files = ["tb/ring_node_model.sv", "tb/ring_node_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
