@@ -105,6 +105,24 @@ module fru_bank
 
   always_ff @(posedge clk) begin
     cmd_valid_q <= cmd_valid;
+    dgram_grant_q <= dgram_grant;
+    event_credit_q <= event_credit;
+  end
+
+  // Command fields, clocked only with a command on the bus
+  // The bus is shared by the four banks. A field read in a cycle without
+  // cmd_valid_q reaches only registers whose valid bit stays low, so the gate
+  // takes the valid pin itself.
+  logic command_clock;
+
+  fru_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(cmd_valid || reset),
+    .scan_en(scan_en),
+    .gated_clk(command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     cmd_kind_q <= cmd_kind;
     cmd_set_q <= cmd_set;
     cmd_generation_q <= cmd_generation;
@@ -123,9 +141,13 @@ module fru_bank
     cmd_data_q <= cmd_data;
     cmd_key_q <= cmd_key;
     cmd_alert_q <= cmd_alert;
-    dgram_grant_q <= dgram_grant;
-    event_credit_q <= event_credit;
   end
+
+  // Check each gate on its own clock, once reset is known
+  // A gated edge must come with its enable high. The group's $stable is not
+  // checked instead, because inside a generate loop the simulator compares it
+  // with another block's past value.
+  assert property (@(posedge command_clock) disable iff (scan_en) !$isunknown(reset) |-> cmd_valid || reset);
 
   // Command queue
   // Entries are taken in any order: the coverage stage takes a command of a
@@ -345,10 +367,26 @@ module fru_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cover_taken) begin
-      queue_side[cover_index] <= cover_side;
+  // Coverage result of each entry, clocked when the stage takes that entry
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_side
+    logic  side_clock;
+    side_t side;
+
+    fru_clock_gate u_side_gate (
+      .clk(clk),
+      .enable((cover_taken && cover_index == INDEX_W'(e)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(side_clock)
+    );
+
+    always_ff @(posedge side_clock) begin
+      side <= cover_side;
     end
+
+    assign queue_side[e] = side;
+
+    assert property (@(posedge side_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> (cover_taken && cover_index == INDEX_W'(e)) || reset);
   end
 
   // Register the head of the arrival list
@@ -597,6 +635,20 @@ module fru_bank
         head_select[e] <= head_next_index == INDEX_W'(e);
       end
     end
+  end
+
+  // Fields of the head, clocked only for a valid head
+  // Every use of them in the pool stage and the job engine waits for head_valid.
+  logic head_clock;
+
+  fru_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(ready_after != '0 || reset),
+    .scan_en(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     head_entry <= '{
       kind: head_control.kind,
       set: head_control.set,
@@ -615,6 +667,8 @@ module fru_bank
     };
     head_side <= queue_side[head_next_index];
   end
+
+  assert property (@(posedge head_clock) disable iff (scan_en) !$isunknown(reset) |-> ready_after != '0 || reset);
 
   always_comb begin
     head_key = '0;
@@ -813,6 +867,7 @@ module fru_bank
   fru_bank_free_pages u_free_pages (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .ready_page0(ready_page0),
     .ready_page1(ready_page1),
     .ready_count(ready_count),
@@ -826,6 +881,7 @@ module fru_bank
   fru_bank_job u_job (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start_valid(job_start),
     .start_job(job_start_kind),
     .start_release(job_start_release),
@@ -1021,6 +1077,7 @@ module fru_bank
   fru_bank_alerts u_alerts (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .cover_take(cover_taken),
     .command_valid(alert_command_valid),
     .command_record(command_record),

@@ -5,6 +5,7 @@ module fru_bank_alerts
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // Records of the coverage stage, queued when it takes its command
   input  logic        cover_take,
@@ -77,29 +78,61 @@ module fru_bank_alerts
       head <= '0;
       count <= '0;
       alert_valid <= 1'b0;
-      alert_data <= 64'd0;
     end else begin
       alert_valid <= pop;
       if (pop) begin
-        alert_data <= {records[head][61:58], 2'b00, records[head][57:0]};
         head <= head + 1'b1;
       end
       count <= count + (cover_take ? taken_pushes : idle_pushes) - (INDEX_W + 1)'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ALERT_ENTRIES; e++) begin
-      if (cover_take ? taken_write[e] : idle_write[e]) begin
-        if (!cover_take || taken_evasion_here[e]) begin
-          records[e] <= evasion_record;
-        end else if (no_room_here[e]) begin
-          records[e] <= no_room_record;
-        end else begin
-          records[e] <= command_record;
-        end
+  // Output record, clocked when a record leaves
+  logic data_clock;
+
+  fru_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(pop || reset),
+    .scan_en(scan_en),
+    .gated_clk(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (reset) begin
+      alert_data <= 64'd0;
+    end else begin
+      alert_data <= {records[head][61:58], 2'b00, records[head][57:0]};
+    end
+  end
+
+  assert property (@(posedge data_clock) disable iff (scan_en) !$isunknown(reset) |-> pop || reset);
+
+  // Records, each clocked when it is written
+  for (genvar e = 0; e < ALERT_ENTRIES; e++) begin : g_record
+    logic        record_clock;
+    logic [61:0] record;
+
+    fru_clock_gate u_record_gate (
+      .clk(clk),
+      .enable((cover_take ? taken_write[e] : idle_write[e]) || reset),
+      .scan_en(scan_en),
+      .gated_clk(record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      if (!cover_take || taken_evasion_here[e]) begin
+        record <= evasion_record;
+      end else if (no_room_here[e]) begin
+        record <= no_room_record;
+      end else begin
+        record <= command_record;
       end
     end
+
+    assign records[e] = record;
+
+    assert property (@(posedge record_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> (cover_take ? taken_write[e] : idle_write[e]) || reset);
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module fru_bank_free_pages (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
 
   // Pages handed to the coverage stage, oldest first
   output logic [7:0] ready_page0,
@@ -111,25 +112,65 @@ module fru_bank_free_pages (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      bitmap <= '1;
       group_free[0] <= 8'hff;
       group_free[1] <= 8'hff;
       free_count <= 9'd256;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if ((h == 0 && push0) || (h == 1 && push1)) begin
-          bitmap[found_page[h]] <= 1'b0;
           group_free[h][found_group[h]] <= |(found_bits[h] & ~found_onehot[h]);
         end else if (!found[h]) begin
           group_free[h][found_group[h]] <= 1'b0;
         end
       end
       if (free_valid) begin
-        bitmap[free_page] <= 1'b1;
         group_free[free_page[7]][free_page[6:4]] <= 1'b1;
       end
       free_count <= free_after[take_count];
     end
+  end
+
+  // Bitmap, one gate for each group of 16 pages
+  logic [255:0] bitmap_next;
+
+  always_comb begin
+    bitmap_next = bitmap;
+    if (push0) begin
+      bitmap_next[found_page[0]] = 1'b0;
+    end
+    if (push1) begin
+      bitmap_next[found_page[1]] = 1'b0;
+    end
+    if (free_valid) begin
+      bitmap_next[free_page] = 1'b1;
+    end
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic        group_clock;
+    logic [15:0] bits_q;
+
+    fru_clock_gate u_group_gate (
+      .clk(clk),
+      .enable((push0 && {1'b0, found_group[0]} == 4'(g)) || (push1 && {1'b1, found_group[1]} == 4'(g))
+              || (free_valid && free_page[7:4] == 4'(g)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (reset) begin
+        bits_q <= '1;
+      end else begin
+        bits_q <= bitmap_next[16 * g +: 16];
+      end
+    end
+
+    assign bitmap[16 * g +: 16] = bits_q;
+
+    assert property (@(posedge group_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> (push0 && {1'b0, found_group[0]} == 4'(g)) || (push1 && {1'b1, found_group[1]} == 4'(g))
+                         || (free_valid && free_page[7:4] == 4'(g)) || reset);
   end
 
   assign ready_page0 = ready_page[0];

@@ -5,6 +5,7 @@ module fru_bank_job
 (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
 
   // Start from the pool stage
   input  logic           start_valid,
@@ -142,18 +143,29 @@ module fru_bank_job
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase != PHASE_IDLE && start_valid) begin
-      parked_job <= start_job;
-      parked_release <= start_release;
-      parked_cached <= start_cached;
-      parked_set <= start_set;
-      parked_slot <= start_slot;
-      parked_key <= start_key;
-      parked_total_known <= start_total_known;
-      parked_total_length <= start_total_length;
-    end
+  // Fields of a parked start
+  logic parked_clock;
+
+  fru_clock_gate u_parked_gate (
+    .clk(clk),
+    .enable((phase != PHASE_IDLE && start_valid) || reset),
+    .scan_en(scan_en),
+    .gated_clk(parked_clock)
+  );
+
+  always_ff @(posedge parked_clock) begin
+    parked_job <= start_job;
+    parked_release <= start_release;
+    parked_cached <= start_cached;
+    parked_set <= start_set;
+    parked_slot <= start_slot;
+    parked_key <= start_key;
+    parked_total_known <= start_total_known;
+    parked_total_length <= start_total_length;
   end
+
+  assert property (@(posedge parked_clock) disable iff (scan_en) !$isunknown(reset)
+                   |-> (phase != PHASE_IDLE && start_valid) || reset);
 
   // Pages that hold data
   logic [31:0] ram_page_used;
@@ -291,12 +303,6 @@ module fru_bank_job
           if (begin_valid) begin
             kind <= begin_job;
             release_at_end <= begin_release;
-            job_set <= begin_set;
-            job_slot <= begin_slot;
-            job_key <= begin_key;
-            total_known <= begin_total_known;
-            total_length <= begin_total_length;
-            cached <= begin_cached;
             page_index <= 5'd0;
             page_loaded <= 1'b0;
             phase <= (begin_job == JOB_EVENT) ? PHASE_EVENT : PHASE_FETCH;
@@ -311,8 +317,6 @@ module fru_bank_job
 
         // Read data of the row arrives one cycle after the grant
         PHASE_LOAD: begin
-          coverage <= ram_coverage;
-          pages <= ram_pages;
           pages_left <= ram_page_used;
           if (kind == JOB_READOUT) begin
             phase <= PHASE_READ;
@@ -381,5 +385,44 @@ module fru_bank_job
       endcase
     end
   end
+
+  // Fields of the job, clocked when it starts
+  logic start_clock;
+
+  fru_clock_gate u_start_gate (
+    .clk(clk),
+    .enable((phase == PHASE_IDLE && begin_valid) || reset),
+    .scan_en(scan_en),
+    .gated_clk(start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    job_set <= begin_set;
+    job_slot <= begin_slot;
+    job_key <= begin_key;
+    total_known <= begin_total_known;
+    total_length <= begin_total_length;
+    cached <= begin_cached;
+  end
+
+  assert property (@(posedge start_clock) disable iff (scan_en) !$isunknown(reset)
+                   |-> (phase == PHASE_IDLE && begin_valid) || reset);
+
+  // Row of the context, clocked as it arrives from the macros
+  logic row_clock;
+
+  fru_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(phase == PHASE_LOAD || reset),
+    .scan_en(scan_en),
+    .gated_clk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    coverage <= ram_coverage;
+    pages <= ram_pages;
+  end
+
+  assert property (@(posedge row_clock) disable iff (scan_en) !$isunknown(reset) |-> phase == PHASE_LOAD || reset);
 
 endmodule

@@ -490,11 +490,21 @@ module fru_bank_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish && difference_next) begin
-      alert_evasion_record <= {ALERT_EVASION, head_set, head_generation, head_policy, head_beat_granule, 3'b000, head_key[31:0]};
-    end
+  logic record_clock;
+
+  fru_clock_gate u_record_gate (
+    .clk(clk),
+    .enable((finish && difference_next) || reset),
+    .scan_en(scan_en),
+    .gated_clk(record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    alert_evasion_record <= {ALERT_EVASION, head_set, head_generation, head_policy, head_beat_granule, 3'b000, head_key[31:0]};
   end
+
+  assert property (@(posedge record_clock) disable iff (scan_en) !$isunknown(reset)
+                   |-> (finish && difference_next) || reset);
 
   assign head_taken = take;
   assign job_start_kind = head_side.job;
@@ -560,13 +570,40 @@ module fru_bank_pool
         end
         if (head_side.end_pending) begin
           pending_valid[head_side.slot] <= 1'b1;
-          pending_quarter[head_side.slot] <= end_slot[2:1];
-          pending_page[head_side.slot] <= on_high[end_slot] ? page_high : page_low;
-          pending_granule[head_side.slot] <= head_beat_granule[7:0] + {5'd0, last_order};
-          pending_data[head_side.slot] <= head_data[64 * end_slot +: 64];
         end
       end
     end
+  end
+
+  // Fields of each row's pending granule, clocked when a beat leaves one
+  for (genvar k = 0; k < ROWS; k++) begin : g_pending
+    logic        pending_clock;
+    logic [1:0]  quarter_q;
+    logic [7:0]  page_q;
+    logic [7:0]  granule_q;
+    logic [63:0] data_q;
+
+    fru_clock_gate u_pending_gate (
+      .clk(clk),
+      .enable((take && is_write && head_side.end_pending && head_side.slot == SLOT_W'(k)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
+      quarter_q <= end_slot[2:1];
+      page_q <= on_high[end_slot] ? page_high : page_low;
+      granule_q <= head_beat_granule[7:0] + {5'd0, last_order};
+      data_q <= head_data[64 * end_slot +: 64];
+    end
+
+    assign pending_quarter[k] = quarter_q;
+    assign pending_page[k] = page_q;
+    assign pending_granule[k] = granule_q;
+    assign pending_data[k] = data_q;
+
+    assert property (@(posedge pending_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> (take && is_write && head_side.end_pending && head_side.slot == SLOT_W'(k)) || reset);
   end
 
   // Stage state
@@ -712,26 +749,47 @@ module fru_bank_pool
   logic [6:0]  flight_bytes;
   logic [2:0]  flight_rotation;
 
-  always_ff @(posedge clk) begin
-    if (job_grant) begin
-      flight_sop <= job_beat_sop;
-      flight_eop <= job_beat_eop;
-      flight_more <= job_beat_more;
-      flight_slow <= job_beat_slow;
-      flight_offset <= job_beat_offset;
-      flight_bytes <= job_beat_bytes;
-      flight_rotation <= job_beat_rotation;
-    end
-    if (in_flight) begin
-      landing_sop <= flight_sop;
-      landing_eop <= flight_eop;
-      landing_more <= flight_more;
-      landing_slow <= flight_slow;
-      landing_offset <= flight_offset;
-      landing_bytes <= flight_bytes;
-      landing_rotation <= flight_rotation;
-    end
+  // Beat fields of a job read, clocked along with the read
+  logic flight_clock;
+  logic landing_clock;
+
+  fru_clock_gate u_flight_gate (
+    .clk(clk),
+    .enable(job_grant || reset),
+    .scan_en(scan_en),
+    .gated_clk(flight_clock)
+  );
+
+  fru_clock_gate u_landing_gate (
+    .clk(clk),
+    .enable(in_flight || reset),
+    .scan_en(scan_en),
+    .gated_clk(landing_clock)
+  );
+
+  always_ff @(posedge flight_clock) begin
+    flight_sop <= job_beat_sop;
+    flight_eop <= job_beat_eop;
+    flight_more <= job_beat_more;
+    flight_slow <= job_beat_slow;
+    flight_offset <= job_beat_offset;
+    flight_bytes <= job_beat_bytes;
+    flight_rotation <= job_beat_rotation;
   end
+
+  always_ff @(posedge landing_clock) begin
+    landing_sop <= flight_sop;
+    landing_eop <= flight_eop;
+    landing_more <= flight_more;
+    landing_slow <= flight_slow;
+    landing_offset <= flight_offset;
+    landing_bytes <= flight_bytes;
+    landing_rotation <= flight_rotation;
+  end
+
+  assert property (@(posedge flight_clock) disable iff (scan_en) !$isunknown(reset) |-> job_grant || reset);
+
+  assert property (@(posedge landing_clock) disable iff (scan_en) !$isunknown(reset) |-> in_flight || reset);
 
   // Un-rotate to datagram byte order
   logic [511:0] rotate_in;

@@ -774,46 +774,98 @@ module fru_bank_rows
   end
 
   // Context state update
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      set_live <= '0;
-      set_slow <= '0;
-      set_done <= '0;
-      set_evasion <= '0;
-      set_alive <= '0;
-      set_generation <= '0;
-    end else begin
-      if (take && is_beat && entry_new) begin
-        set_live[entry_set] <= 1'b1;
-        set_generation[entry_set] <= entry_generation;
-        set_slow[entry_set] <= entry_slow || to_slow;
-        set_done[entry_set] <= 1'b0;
-        set_evasion[entry_set] <= 1'b0;
-      end
-      if (take && to_slow) begin
-        set_slow[entry_set] <= 1'b1;
-      end
+  logic [63:0] set_live_next;
+  logic [63:0] set_generation_next;
+  logic [63:0] set_slow_next;
+  logic [63:0] set_done_next;
+  logic [63:0] set_evasion_next;
+  logic [63:0] set_alive_next;
 
-      // Later commands of a released context are stale
-      if (take && side.op == OP_RELEASE) begin
-        set_live[entry_set] <= 1'b0;
-      end
-      if (take && normal) begin
-        set_alive[entry_set] <= alive_next;
-        if (complete) begin
-          set_done[entry_set] <= 1'b1;
-        end
-      end
-      if (evasion_valid) begin
-        set_evasion[evasion_set] <= 1'b1;
-      end
-      if (job_end) begin
-        set_done[job_end_set] <= 1'b0;
-        if (job_end_release) begin
-          set_live[job_end_set] <= 1'b0;
-        end
+  always_comb begin
+    set_live_next = set_live;
+    set_generation_next = set_generation;
+    set_slow_next = set_slow;
+    set_done_next = set_done;
+    set_evasion_next = set_evasion;
+    set_alive_next = set_alive;
+    if (take && is_beat && entry_new) begin
+      set_live_next[entry_set] = 1'b1;
+      set_generation_next[entry_set] = entry_generation;
+      set_slow_next[entry_set] = entry_slow || to_slow;
+      set_done_next[entry_set] = 1'b0;
+      set_evasion_next[entry_set] = 1'b0;
+    end
+    if (take && to_slow) begin
+      set_slow_next[entry_set] = 1'b1;
+    end
+
+    // Later commands of a released context are stale
+    if (take && side.op == OP_RELEASE) begin
+      set_live_next[entry_set] = 1'b0;
+    end
+    if (take && normal) begin
+      set_alive_next[entry_set] = alive_next;
+      if (complete) begin
+        set_done_next[entry_set] = 1'b1;
       end
     end
+    if (evasion_valid) begin
+      set_evasion_next[evasion_set] = 1'b1;
+    end
+    if (job_end) begin
+      set_done_next[job_end_set] = 1'b0;
+      if (job_end_release) begin
+        set_live_next[job_end_set] = 1'b0;
+      end
+    end
+  end
+
+  // State of eight sets behind each gate
+  for (genvar w = 0; w < 8; w++) begin : g_sets
+    logic       sets_clock;
+    logic [7:0] live_q;
+    logic [7:0] generation_q;
+    logic [7:0] slow_q;
+    logic [7:0] done_q;
+    logic [7:0] evasion_q;
+    logic [7:0] alive_q;
+
+    fru_clock_gate u_sets_gate (
+      .clk(clk),
+      .enable((take && entry_set[5:3] == 3'(w)) || (evasion_valid && evasion_set[5:3] == 3'(w))
+              || (job_end && job_end_set[5:3] == 3'(w)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(sets_clock)
+    );
+
+    always_ff @(posedge sets_clock) begin
+      if (reset) begin
+        live_q <= '0;
+        slow_q <= '0;
+        done_q <= '0;
+        evasion_q <= '0;
+        alive_q <= '0;
+        generation_q <= '0;
+      end else begin
+        live_q <= set_live_next[8 * w +: 8];
+        generation_q <= set_generation_next[8 * w +: 8];
+        slow_q <= set_slow_next[8 * w +: 8];
+        done_q <= set_done_next[8 * w +: 8];
+        evasion_q <= set_evasion_next[8 * w +: 8];
+        alive_q <= set_alive_next[8 * w +: 8];
+      end
+    end
+
+    assign set_live[8 * w +: 8] = live_q;
+    assign set_generation[8 * w +: 8] = generation_q;
+    assign set_slow[8 * w +: 8] = slow_q;
+    assign set_done[8 * w +: 8] = done_q;
+    assign set_evasion[8 * w +: 8] = evasion_q;
+    assign set_alive[8 * w +: 8] = alive_q;
+
+    assert property (@(posedge sets_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> (take && entry_set[5:3] == 3'(w)) || (evasion_valid && evasion_set[5:3] == 3'(w))
+                         || (job_end && job_end_set[5:3] == 3'(w)) || reset);
   end
 
   // Evasion flags read at the egress

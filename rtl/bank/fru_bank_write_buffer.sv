@@ -151,20 +151,43 @@ module fru_bank_write_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (low_commit && insert_ready) begin
-      stage_low_quarter <= low_quarter;
-      stage_low_page <= low_page;
-      stage_low_data <= low_data;
-      stage_low_partner <= low_partner_stored;
-    end
-    if (high_commit && insert_ready) begin
-      stage_high_quarter <= high_quarter;
-      stage_high_page <= high_page;
-      stage_high_data <= high_data;
-      stage_high_partner <= high_partner_stored;
-    end
+  // Fields of each stage register, clocked with the insertion
+  logic stage_low_clock;
+  logic stage_high_clock;
+
+  fru_clock_gate u_stage_low_gate (
+    .clk(clk),
+    .enable((low_commit && insert_ready) || reset),
+    .scan_en(scan_en),
+    .gated_clk(stage_low_clock)
+  );
+
+  fru_clock_gate u_stage_high_gate (
+    .clk(clk),
+    .enable((high_commit && insert_ready) || reset),
+    .scan_en(scan_en),
+    .gated_clk(stage_high_clock)
+  );
+
+  always_ff @(posedge stage_low_clock) begin
+    stage_low_quarter <= low_quarter;
+    stage_low_page <= low_page;
+    stage_low_data <= low_data;
+    stage_low_partner <= low_partner_stored;
   end
+
+  always_ff @(posedge stage_high_clock) begin
+    stage_high_quarter <= high_quarter;
+    stage_high_page <= high_page;
+    stage_high_data <= high_data;
+    stage_high_partner <= high_partner_stored;
+  end
+
+  assert property (@(posedge stage_low_clock) disable iff (scan_en) !$isunknown(reset)
+                   |-> (low_commit && insert_ready) || reset);
+
+  assert property (@(posedge stage_high_clock) disable iff (scan_en) !$isunknown(reset)
+                   |-> (high_commit && insert_ready) || reset);
 
   // Pages that readers wait for
   logic [HALVES-1:0] low_hit [3];
@@ -427,17 +450,26 @@ module fru_bank_write_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      drain_write <= !pick_read;
-      drain_low <= pick_low;
-      drain_high <= pick_high;
-      drain_quarter <= pick_quarter;
-      drain_page <= pick_page;
-      drain_merge_low <= pick_merge && pick_is_high;
-      drain_merge_high <= pick_merge && !pick_is_high;
-    end
+  logic drain_clock;
+
+  fru_clock_gate u_drain_gate (
+    .clk(clk),
+    .enable(load || reset),
+    .scan_en(scan_en),
+    .gated_clk(drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drain_write <= !pick_read;
+    drain_low <= pick_low;
+    drain_high <= pick_high;
+    drain_quarter <= pick_quarter;
+    drain_page <= pick_page;
+    drain_merge_low <= pick_merge && pick_is_high;
+    drain_merge_high <= pick_merge && !pick_is_high;
   end
+
+  assert property (@(posedge drain_clock) disable iff (scan_en) !$isunknown(reset) |-> load || reset);
 
   // Next state of the halves
   logic [HALVES-1:0] low_retire;
@@ -510,27 +542,43 @@ module fru_bank_write_buffer #(
     end
   end
 
-  // Fields of each half
-  always_ff @(posedge clk) begin
-    if (start_read) begin
-      merge_high <= |drain_high;
-      merge_owner <= (|drain_high) ? drain_high : drain_low;
+  // Half whose read-merge-write is under way
+  logic owner_clock;
+
+  fru_clock_gate u_owner_gate (
+    .clk(clk),
+    .enable(start_read || reset),
+    .scan_en(scan_en),
+    .gated_clk(owner_clock)
+  );
+
+  always_ff @(posedge owner_clock) begin
+    merge_high <= |drain_high;
+    merge_owner <= (|drain_high) ? drain_high : drain_low;
+  end
+
+  assert property (@(posedge owner_clock) disable iff (scan_en) !$isunknown(reset) |-> start_read || reset);
+
+  // Partner link of each low half, clocked when the half is written or its partner arrives
+  for (genvar i = 0; i < HALVES; i++) begin : g_link
+    logic              link_clock;
+    logic [HALVES-1:0] link_q;
+
+    fru_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(low_new[i] || (high_write && high_joins && high_match[i]) || reset),
+      .scan_en(scan_en),
+      .gated_clk(link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      link_q <= low_new[i] ? low_partner : high_place;
     end
-    for (int i = 0; i < HALVES; i++) begin
-      if (low_new[i]) begin
-        low_quarter_q[i] <= stage_low_quarter;
-        low_page_q[i] <= stage_low_page;
-        low_stored[i] <= stage_low_partner;
-        low_link[i] <= low_partner;
-      end else if (high_write && high_joins && high_match[i]) begin
-        low_link[i] <= high_place;
-      end
-      if (high_new[i]) begin
-        high_quarter_q[i] <= stage_high_quarter;
-        high_page_q[i] <= stage_high_page;
-        high_stored[i] <= stage_high_partner;
-      end
-    end
+
+    assign low_link[i] = link_q;
+
+    assert property (@(posedge link_clock) disable iff (scan_en) !$isunknown(reset)
+                     |-> low_new[i] || (high_write && high_joins && high_match[i]) || reset);
   end
 
   // Merge register takes the stored half of the quarter
@@ -545,17 +593,32 @@ module fru_bank_write_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_arriving) begin
-      merge_data <= merge_high ? macro_rdata[128 * owner_quarter +: 64] : macro_rdata[128 * owner_quarter + 64 +: 64];
-    end
+  logic merge_clock;
+
+  fru_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_arriving || reset),
+    .scan_en(scan_en),
+    .gated_clk(merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    merge_data <= merge_high ? macro_rdata[128 * owner_quarter +: 64] : macro_rdata[128 * owner_quarter + 64 +: 64];
   end
 
-  // Gate the data register of each half
+  assert property (@(posedge merge_clock) disable iff (scan_en) !$isunknown(reset) |-> merge_arriving || reset);
+
+  // Gate the fields of each half
   for (genvar i = 0; i < HALVES; i++) begin : g_half
     logic        low_clock;
     logic        high_clock;
+    logic [1:0]  low_quarter_field;
+    logic [7:0]  low_page_field;
+    logic        low_partner_field;
     logic [63:0] low_q;
+    logic [1:0]  high_quarter_field;
+    logic [7:0]  high_page_field;
+    logic        high_partner_field;
     logic [63:0] high_q;
 
     fru_clock_gate u_low_gate (
@@ -573,15 +636,31 @@ module fru_bank_write_buffer #(
     );
 
     always_ff @(posedge low_clock) begin
+      low_quarter_field <= stage_low_quarter;
+      low_page_field <= stage_low_page;
+      low_partner_field <= stage_low_partner;
       low_q <= stage_low_data;
     end
 
     always_ff @(posedge high_clock) begin
+      high_quarter_field <= stage_high_quarter;
+      high_page_field <= stage_high_page;
+      high_partner_field <= stage_high_partner;
       high_q <= stage_high_data;
     end
 
+    assign low_quarter_q[i] = low_quarter_field;
+    assign low_page_q[i] = low_page_field;
+    assign low_stored[i] = low_partner_field;
     assign low_data_q[i] = low_q;
+    assign high_quarter_q[i] = high_quarter_field;
+    assign high_page_q[i] = high_page_field;
+    assign high_stored[i] = high_partner_field;
     assign high_data_q[i] = high_q;
+
+    assert property (@(posedge low_clock) disable iff (scan_en) !$isunknown(reset) |-> low_new[i] || reset);
+
+    assert property (@(posedge high_clock) disable iff (scan_en) !$isunknown(reset) |-> high_new[i] || reset);
   end
 
 endmodule
