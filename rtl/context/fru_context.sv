@@ -79,22 +79,82 @@ module fru_context
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
     lookup_valid_q <= lookup_valid;
+    result_credit_q <= result_credit;
+    event_valid_q <= event_valid;
+    event_room_q <= event_room;
+    cfg_valid_q <= cfg_valid;
+    cfg_policy_valid_q <= cfg_policy_valid;
+  end
+
+  // Request fields, each group behind a clock gate
+  // Each gate is enabled from pins alone, by the valid or by rst_n low, and
+  // the data pins reach their registers directly. The gate stays open while
+  // rst_n is low because the stages behind these registers load from them
+  // during the registered reset.
+  logic lookup_clk;
+  logic event_clk;
+  logic cfg_clk;
+  logic cfg_policy_clk;
+
+  fru_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     lookup_key_q <= lookup_key;
     lookup_offset_q <= lookup_offset;
     lookup_length_q <= lookup_length;
     lookup_more_q <= lookup_more;
-    result_credit_q <= result_credit;
-    event_valid_q <= event_valid;
+  end
+
+  assert property (@(posedge clk) disable iff (scan_en) !(lookup_valid || !rst_n)
+                   |=> $stable({lookup_key_q, lookup_offset_q, lookup_length_q, lookup_more_q}));
+
+  fru_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk)
     event_context_q <= event_context;
-    event_room_q <= event_room;
-    cfg_valid_q <= cfg_valid;
+
+  assert property (@(posedge clk) disable iff (scan_en) !(event_valid || !rst_n) |=> $stable(event_context_q));
+
+  fru_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_timeout_q <= cfg_timeout;
     cfg_tick_shift_q <= cfg_tick_shift;
-    cfg_policy_valid_q <= cfg_policy_valid;
+  end
+
+  assert property (@(posedge clk) disable iff (scan_en) !(cfg_valid || !rst_n)
+                   |=> $stable({cfg_timeout_q, cfg_tick_shift_q}));
+
+  fru_clock_gate u_cfg_policy_gate (
+    .clk(clk),
+    .enable(cfg_policy_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(cfg_policy_clk)
+  );
+
+  always_ff @(posedge cfg_policy_clk) begin
     cfg_policy_write_q <= cfg_policy_write;
     cfg_policy_addr_q <= cfg_policy_addr;
     cfg_policy_wdata_q <= cfg_policy_wdata;
   end
+
+  assert property (@(posedge clk) disable iff (scan_en) !(cfg_policy_valid || !rst_n)
+                   |=> $stable({cfg_policy_write_q, cfg_policy_addr_q, cfg_policy_wdata_q}));
 
   // Drive the internal reset from the registered pin
   logic reset;
@@ -116,15 +176,26 @@ module fru_context
   logic [15:0] timeout;
   logic [3:0]  tick_shift;
 
-  always_ff @(posedge clk) begin
+  logic settings_clk;
+
+  fru_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(cfg_valid_q || reset),
+    .scan_en(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset) begin
       timeout <= 16'h0100;
       tick_shift <= 4'd10;
-    end else if (cfg_valid_q) begin
+    end else begin
       timeout <= cfg_timeout_q;
       tick_shift <= cfg_tick_shift_q;
     end
   end
+
+  assert property (@(posedge clk) disable iff (scan_en) !(cfg_valid_q || reset) |=> $stable({timeout, tick_shift}));
 
   // Lookup queue
   logic                 head_valid;
@@ -172,6 +243,7 @@ module fru_context
   fru_context_way_table u_way_table (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .scan_set(scan_set),
     .scan_busy(scan_busy),
     .read_set(read_set),
@@ -283,6 +355,7 @@ module fru_context
   fru_context_release_queue u_release_queue (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(release_push),
     .push_context({update_way, decide_set}),
     .full(release_full),

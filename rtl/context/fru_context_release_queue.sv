@@ -7,6 +7,7 @@ module fru_context_release_queue
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  push,
   input  logic [CONTEXT_W-1:0]  push_context,
   output logic                  full,
@@ -73,10 +74,24 @@ module fru_context_release_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++)
-      if (stored && target[entry])
-        entry_context[entry] <= push_context;
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                 entry_clk;
+    logic [CONTEXT_W-1:0] held;
+
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .enable((stored && target[entry]) || reset),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      held <= push_context;
+
+    assert property (@(posedge clk) disable iff (scan_en)
+                     !((stored && target[entry]) || reset) |=> $stable(entry_context[entry]));
+
+    assign entry_context[entry] = held;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module fru_context_way_table
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   input  logic [SET_W-1:0]       scan_set,
   output logic                   scan_busy,
@@ -31,36 +32,65 @@ module fru_context_way_table
   logic         way_generation [CONTEXTS];
   logic [5:0]   set_order [SETS];
 
-  // Update state and generation
+  // Update state and generation, one clock gate a context
   // A release report wins over a decision that changes a live way in the
   // same cycle, because the bank has already let that context go and will
   // answer a crossing release with nothing. An allocation takes a free way,
   // which no report names.
+  // The generation turns behind the same gate, which an allocation opens
+  // because the decision raises update_valid with every allocation.
   logic [CONTEXT_W-1:0] update_context;
 
   assign update_context = {update_way, decide_set};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CONTEXTS; index++) begin
-      if (reset)
-        way_state[index] <= WAY_FREE;
-      else if (update_valid && update_context == CONTEXT_W'(index) && allocate)
-        way_state[index] <= update_state;
-      else if (event_valid && event_context == CONTEXT_W'(index))
-        way_state[index] <= WAY_FREE;
-      else if (update_valid && update_context == CONTEXT_W'(index))
-        way_state[index] <= update_state;
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
+    logic       context_clk;
+    logic [1:0] state;
+    logic       generation;
+
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .enable((update_valid && update_context == CONTEXT_W'(index))
+              || (event_valid && event_context == CONTEXT_W'(index)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        state <= WAY_FREE;
+        generation <= 1'b0;
+      end else begin
+        if (update_valid && update_context == CONTEXT_W'(index) && allocate)
+          state <= update_state;
+        else if (event_valid && event_context == CONTEXT_W'(index))
+          state <= WAY_FREE;
+        else
+          state <= update_state;
+        generation <= generation ^ (allocate && update_context == CONTEXT_W'(index));
+      end
     end
+
+    assert property (@(posedge clk) disable iff (scan_en)
+                     !((update_valid && update_context == CONTEXT_W'(index))
+                       || (event_valid && event_context == CONTEXT_W'(index)) || reset)
+                     |=> $stable({way_state[index], way_generation[index]}));
+
+    assign way_state[index] = state;
+    assign way_generation[index] = generation;
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CONTEXTS; index++) begin
-      if (reset)
-        way_generation[index] <= 1'b0;
-      else if (allocate && update_context == CONTEXT_W'(index))
-        way_generation[index] <= !way_generation[index];
-    end
-  end
+  // Check that every allocation comes with its update
+  assert property (@(posedge clk) allocate |-> update_valid);
+
+  // Check the state that a report or an update leaves
+  assert property (@(posedge clk) disable iff (scan_en)
+                   event_valid && !reset && !(update_valid && allocate && update_context == event_context)
+                   |=> way_state[$past(event_context)] == WAY_FREE);
+
+  assert property (@(posedge clk) disable iff (scan_en)
+                   update_valid && !reset && (allocate || !(event_valid && event_context == update_context))
+                   |=> way_state[$past(update_context)] == $past(update_state));
 
   // Make an allocated way the youngest of its set
   // Bit p of a set's order says that the lower way of pair p is the older.
@@ -82,13 +112,29 @@ module fru_context_way_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int set = 0; set < SETS; set++) begin
+  // Age order, one clock gate a set
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic       set_clk;
+    logic [5:0] order;
+
+    fru_clock_gate u_gate (
+      .clk(clk),
+      .enable((allocate && decide_set == SET_W'(set)) || reset),
+      .scan_en(scan_en),
+      .gated_clk(set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
       if (reset)
-        set_order[set] <= '0;
-      else if (allocate && decide_set == SET_W'(set))
-        set_order[set] <= youngest_order;
+        order <= '0;
+      else
+        order <= youngest_order;
     end
+
+    assert property (@(posedge clk) disable iff (scan_en)
+                     !((allocate && decide_set == SET_W'(set)) || reset) |=> $stable(set_order[set]));
+
+    assign set_order[set] = order;
   end
 
   // Read the scan port

@@ -194,11 +194,6 @@ module hvar_fru_ingress import fru_pkg::*; #(
       discarding_q <= 1'b0;
       remaining_q <= '0;
       granule_q <= '0;
-      rotate_q <= '0;
-      length_q <= '0;
-      more_q <= 1'b0;
-      start_q <= '0;
-      key_low_q <= '0;
     end else if (split) begin
       open_q <= 1'b0;
     end else if (front_go) begin
@@ -210,15 +205,37 @@ module hvar_fru_ingress import fru_pkg::*; #(
         remaining_q <= remaining - 14'd8;
         granule_q <= beat_granule;
       end
-      if (front_sop) begin
-        rotate_q <= front_offset[2:0];
-        length_q <= front_length;
-        more_q <= front_more;
-        start_q <= front_offset;
-        key_low_q <= front_key;
-      end
     end
   end
+
+  // Record the fragment's first beat
+  logic record_clk;
+
+  fru_clock_gate u_record_gate (
+    .clk(clk),
+    .enable((front_go & front_sop) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      rotate_q <= '0;
+      length_q <= '0;
+      more_q <= 1'b0;
+      start_q <= '0;
+      key_low_q <= '0;
+    end else begin
+      rotate_q <= front_offset[2:0];
+      length_q <= front_length;
+      more_q <= front_more;
+      start_q <= front_offset;
+      key_low_q <= front_key;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (scan_en) !((front_go & front_sop) | ~rst_n)
+                   |=> $stable({rotate_q, length_q, more_q, start_q, key_low_q}));
 
   // Lookup port, loaded from the pins as the first beat is taken
   // A zero-length fragment is not looked up. in_ready rises only with a

@@ -301,9 +301,6 @@ module hvar_fru_steer import fru_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q <= 1'b0;
-      start_q <= '0;
-      length_q <= '0;
-      more_q <= 1'b0;
       next_granule_q <= '0;
       has_credit <= '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -319,14 +316,34 @@ module hvar_fru_steer import fru_pkg::*; #(
       end else if (issue_beat) begin
         open_q <= ~beat_last;
         next_granule_q <= beat_granule + 13'd8;
-        if (beat_first) begin
-          start_q <= beat_granule;
-          length_q <= beat_length;
-          more_q <= beat_more;
-        end
       end
     end
   end
+
+  // Record the open fragment at its first beat
+  logic record_clk;
+
+  fru_clock_gate u_record_gate (
+    .clk(clk),
+    .enable((issue_beat & beat_first) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      start_q <= '0;
+      length_q <= '0;
+      more_q <= 1'b0;
+    end else begin
+      start_q <= beat_granule;
+      length_q <= beat_length;
+      more_q <= beat_more;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (scan_en) !((issue_beat & beat_first) | ~rst_n)
+                   |=> $stable({start_q, length_q, more_q}));
 
   // Command fields
   logic [12:0] frag_offset;
