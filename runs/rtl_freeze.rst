@@ -89,3 +89,50 @@ What the freeze rests on
   top's clock plan (``signoff/pending``). Neither calls for an RTL change: a
   surviving mutant is answered by a better test, and the clock plan is a
   matter of the trees.
+
+Changes of release 1.2
+----------------------
+
+Release 1.2 keeps the function of release 1.1 and changes the RTL after the
+freeze for power and area alone. Each change names the report that gives its
+reason; ``power_recovery.rst`` measures release 1.1 and ``ring_eco.rst``
+describes the ring frame change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 24b49e0
+     - The ring node answers a frame only when its address and data words
+       follow the header, and waits for a gap after a ring reset, in
+       ``rtl/`` itself instead of as an ECO patch.
+     - Release 1.1's ring frame change (``ring_eco.rst``), which 1.2 builds
+       from RTL.
+   * - e66c5fa, d20fdc9
+     - Each SRAM wrapper clocks its macro through a clock gate enabled by
+       the macro's own chip enable of the same cycle, with ``scan_en`` as
+       test enable, and asserts that the macro's clock rises only with the
+       chip enable or ``scan_en`` high.
+     - ``power_recovery.rst``, Power by class and Chip-enable duty: the 28
+       macros' clock pins drew 88.4 mW in every cycle at enable duties of 0
+       to 35.7%.
+   * - ff27342
+     - 71 clock gates in the bank partition on the command pin register and
+       the groups that load only under a valid (queue side fields, row
+       states, free-page bitmap, alert records, job, pool and write-buffer
+       fields).
+     - ``power_recovery.rst``, Registers by unit: 5,132 of the bank's
+       registers were clocked every cycle and drew 8.1 mW.
+   * - 7684c4a
+     - Clock gates on the top's command relay and the start fields of
+       ingress and steer, and 329 in the context partition (way table,
+       release queue, lookup, event and configuration pin registers).
+     - ``power_recovery.rst``, Registers by unit: the relay's 692 registers
+       loaded in every cycle, and 1,632 of the context's registers were
+       clocked every cycle.
+
+No change moves a value that a port, a counter or a readable register
+shows; the locked release 1.1 testbench judges that, and passes on the
+RTL of 7684c4a.
