@@ -194,6 +194,35 @@ proc by_y {a b} {
   return [expr {[lindex $a 2] < [lindex $b 2] ? -1 : [lindex $a 2] > [lindex $b 2]}]
 }
 
+# Centre of a port, in database units, doubled
+proc port_centre {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+
+# Move the flop nearest to a point to one end of a chain
+proc end_near {chain point side} {
+  lassign $point x y
+  set best 0
+  set best_distance inf
+  set i 0
+  foreach flop $chain {
+    set distance [expr {abs([centre_x $flop] - $x) + abs([centre_y $flop] - $y)}]
+    if {$distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+    incr i
+  }
+  set flop [lindex $chain $best]
+  set chain [lreplace $chain $best $best]
+  if {$side eq "start"} {
+    return [linsert $chain 0 $flop]
+  }
+  return [concat $chain [list $flop]]
+}
+
 # Order a leaf's flops, each next to the one before
 # The walk starts at the flop nearest to the last one placed.
 proc nearest_walk {flops last} {
@@ -368,6 +397,12 @@ dict for {clock indexes} $scan_chains {
     set before [dict get $chains $index flops]
     set chain [lrange $walk $start [expr {$start + [llength $before] - 1}]]
     incr start [llength $before]
+
+    # Begin and end the chain at the flops nearest its ports
+    # The walk's ends lie anywhere in the block, and the wire from a far
+    # flop to the scan_out pin cost the bank 45 to 119 ps of clock to output.
+    set chain [end_near $chain [port_centre "scan_in\[$index\]"] start]
+    set chain [end_near $chain [port_centre "scan_out\[$index\]"] end]
 
     # Keep the first stage of a synchronizer off the end of the chain
     set keep [expr {[llength $chain] - 1}]
