@@ -328,7 +328,6 @@ module hvar_fru import fru_pkg::*; #(
   hvar_fru_command_relay #(.BANKS_FAR(2), .FIELDS_W(FIELDS_W)) u_command_relay (
     .clk(clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .valid_in(cmd_valid[3:2]),
     .fields_in({cmd_kind, cmd_set, cmd_generation, cmd_new, cmd_slow, cmd_policy, cmd_frag_offset, cmd_frag_length, cmd_more, cmd_total_known, cmd_total_length, cmd_beat_granule, cmd_first, cmd_last, cmd_mask, cmd_alert}),
     .data_in(cmd_data),

@@ -6,7 +6,6 @@ module hvar_fru_command_relay import fru_pkg::*; #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   input  logic [BANKS_FAR-1:0] valid_in,
   input  logic [FIELDS_W-1:0]  fields_in,
@@ -19,32 +18,21 @@ module hvar_fru_command_relay import fru_pkg::*; #(
   output logic [KEY_W-1:0]     key_out
 );
 
-  // Copy the bus only for a command to a far bank
-  // A bank samples the fields only with its valid, so the copy may hold the
-  // last far command in other cycles. The gate's enable comes from the
-  // steer's bank selects over the same long wire that the relay cuts, and
-  // it must meet the gate's setup at the gate's early clock.
+  // Copy the bus every cycle
+  // The relay has no clock gate. Its enable would come from the steer at the
+  // west end and reach a gate that is clocked early in the tree, which is the
+  // path that the relay is there to cut. A bank samples the fields only with
+  // its valid, so a copy of an idle bus does no harm.
   // The fields are held as the complement, because the steer's registers
   // drive them through an inverter. Data and key are held as they are,
   // because the steer already stores them inverted.
-  logic                relay_clk;
   logic [FIELDS_W-1:0] fields_n;
 
-  fru_clock_gate u_relay_gate (
-    .clk(clk),
-    .enable(|valid_in || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(relay_clk)
-  );
-
-  always_ff @(posedge relay_clk) begin
+  always_ff @(posedge clk) begin
     fields_n <= ~fields_in;
     data_out <= data_in;
     key_out <= key_in;
   end
-
-  assert property (@(posedge clk) disable iff (scan_en) !(|valid_in || !rst_n)
-                   |=> $stable({fields_n, data_out, key_out}));
 
   assign fields_out = ~fields_n;
 
