@@ -27,6 +27,22 @@ foreach inst [$block getInsts] {
   lappend bands [create_blockage -region $band -max_density $sram_pin_density]
 }
 
+# Leave room for routes at the partitions' pin edges
+# Each partition has its pins on its south edge, a bank over 1,400 of them,
+# and the placer packed the strip's cells against that edge: global route
+# overflowed just under the east end of u_bank0, where its command and beat
+# buses meet the merge and steer cells.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[$box yMin] / double($dbu)}]
+  set band [list [expr {[$box xMin] / double($dbu)}] [expr {$edge - $partition_pin_band}] [expr {[$box xMax] / double($dbu)}] $edge]
+  lappend bands [create_blockage -region $band -max_density $partition_pin_density]
+}
+
 # Place for timing and routes
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach band $bands {

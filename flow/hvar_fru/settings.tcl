@@ -64,6 +64,11 @@ set place_density 0.6
 set sram_pin_band 0
 set sram_pin_density 0
 
+# A band under each partition's pin edge stays half empty while the cells
+# spread, for the routes into the partitions' pins.
+set partition_pin_band 6.0
+set partition_pin_density 50
+
 # Scan
 set scan_chains {clk {20 21 22} ring_clk {23}}
 set scan_column_width 3.0
