@@ -132,6 +132,11 @@ describes the ring frame change.
      - ``power_recovery.rst``, Registers by unit: the relay's 692 registers
        loaded in every cycle, and 1,632 of the context's registers were
        clocked every cycle.
+   * - a7fb912
+     - The command relay is clocked every cycle again.
+     - The top's global route: with one gate for the relay's stages along
+       the strip, the steer-to-relay paths missed setup by 179 ps, against
+       70 ps without it.
 
 No change moves a value that a port, a counter or a readable register
 shows; the locked release 1.1 testbench judges that, and passes on the
