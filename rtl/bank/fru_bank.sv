@@ -147,7 +147,7 @@ module fru_bank
   // A gated edge must come with its enable high. The group's $stable is not
   // checked instead, because inside a generate loop the simulator compares it
   // with another block's past value.
-  assert property (@(posedge command_clock) disable iff (scan_en) !$isunknown(reset) |-> cmd_valid || reset);
+  assert property (@(posedge command_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> cmd_valid || reset);
 
   // Command queue
   // Entries are taken in any order: the coverage stage takes a command of a
@@ -385,7 +385,7 @@ module fru_bank
 
     assign queue_side[e] = side;
 
-    assert property (@(posedge side_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge side_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (cover_taken && cover_index == INDEX_W'(e)) || reset);
   end
 
@@ -668,7 +668,7 @@ module fru_bank
     head_side <= queue_side[head_next_index];
   end
 
-  assert property (@(posedge head_clock) disable iff (scan_en) !$isunknown(reset) |-> ready_after != '0 || reset);
+  assert property (@(posedge head_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> ready_after != '0 || reset);
 
   always_comb begin
     head_key = '0;

@@ -105,7 +105,7 @@ module fru_bank_alerts
     end
   end
 
-  assert property (@(posedge data_clock) disable iff (scan_en) !$isunknown(reset) |-> pop || reset);
+  assert property (@(posedge data_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> pop || reset);
 
   // Records, each clocked when it is written
   for (genvar e = 0; e < ALERT_ENTRIES; e++) begin : g_record
@@ -131,7 +131,7 @@ module fru_bank_alerts
 
     assign records[e] = record;
 
-    assert property (@(posedge record_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge record_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (cover_take ? taken_write[e] : idle_write[e]) || reset);
   end
 

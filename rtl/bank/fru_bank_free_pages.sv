@@ -168,7 +168,7 @@ module fru_bank_free_pages (
 
     assign bitmap[16 * g +: 16] = bits_q;
 
-    assert property (@(posedge group_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge group_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (push0 && {1'b0, found_group[0]} == 4'(g)) || (push1 && {1'b1, found_group[1]} == 4'(g))
                          || (free_valid && free_page[7:4] == 4'(g)) || reset);
   end

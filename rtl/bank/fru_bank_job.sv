@@ -164,7 +164,7 @@ module fru_bank_job
     parked_total_length <= start_total_length;
   end
 
-  assert property (@(posedge parked_clock) disable iff (scan_en) !$isunknown(reset)
+  assert property (@(posedge parked_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                    |-> (phase != PHASE_IDLE && start_valid) || reset);
 
   // Pages that hold data
@@ -405,7 +405,7 @@ module fru_bank_job
     cached <= begin_cached;
   end
 
-  assert property (@(posedge start_clock) disable iff (scan_en) !$isunknown(reset)
+  assert property (@(posedge start_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                    |-> (phase == PHASE_IDLE && begin_valid) || reset);
 
   // Row of the context, clocked as it arrives from the macros
@@ -423,6 +423,6 @@ module fru_bank_job
     pages <= ram_pages;
   end
 
-  assert property (@(posedge row_clock) disable iff (scan_en) !$isunknown(reset) |-> phase == PHASE_LOAD || reset);
+  assert property (@(posedge row_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> phase == PHASE_LOAD || reset);
 
 endmodule

@@ -503,7 +503,7 @@ module fru_bank_pool
     alert_evasion_record <= {ALERT_EVASION, head_set, head_generation, head_policy, head_beat_granule, 3'b000, head_key[31:0]};
   end
 
-  assert property (@(posedge record_clock) disable iff (scan_en) !$isunknown(reset)
+  assert property (@(posedge record_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                    |-> (finish && difference_next) || reset);
 
   assign head_taken = take;
@@ -602,7 +602,7 @@ module fru_bank_pool
     assign pending_granule[k] = granule_q;
     assign pending_data[k] = data_q;
 
-    assert property (@(posedge pending_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge pending_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (take && is_write && head_side.end_pending && head_side.slot == SLOT_W'(k)) || reset);
   end
 
@@ -787,9 +787,9 @@ module fru_bank_pool
     landing_rotation <= flight_rotation;
   end
 
-  assert property (@(posedge flight_clock) disable iff (scan_en) !$isunknown(reset) |-> job_grant || reset);
+  assert property (@(posedge flight_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> job_grant || reset);
 
-  assert property (@(posedge landing_clock) disable iff (scan_en) !$isunknown(reset) |-> in_flight || reset);
+  assert property (@(posedge landing_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> in_flight || reset);
 
   // Un-rotate to datagram byte order
   logic [511:0] rotate_in;

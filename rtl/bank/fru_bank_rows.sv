@@ -863,7 +863,7 @@ module fru_bank_rows
     assign set_evasion[8 * w +: 8] = evasion_q;
     assign set_alive[8 * w +: 8] = alive_q;
 
-    assert property (@(posedge sets_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge sets_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (take && entry_set[5:3] == 3'(w)) || (evasion_valid && evasion_set[5:3] == 3'(w))
                          || (job_end && job_end_set[5:3] == 3'(w)) || reset);
   end

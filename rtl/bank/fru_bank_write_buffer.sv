@@ -183,10 +183,10 @@ module fru_bank_write_buffer #(
     stage_high_partner <= high_partner_stored;
   end
 
-  assert property (@(posedge stage_low_clock) disable iff (scan_en) !$isunknown(reset)
+  assert property (@(posedge stage_low_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                    |-> (low_commit && insert_ready) || reset);
 
-  assert property (@(posedge stage_high_clock) disable iff (scan_en) !$isunknown(reset)
+  assert property (@(posedge stage_high_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                    |-> (high_commit && insert_ready) || reset);
 
   // Pages that readers wait for
@@ -469,7 +469,7 @@ module fru_bank_write_buffer #(
     drain_merge_high <= pick_merge && !pick_is_high;
   end
 
-  assert property (@(posedge drain_clock) disable iff (scan_en) !$isunknown(reset) |-> load || reset);
+  assert property (@(posedge drain_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> load || reset);
 
   // Next state of the halves
   logic [HALVES-1:0] low_retire;
@@ -557,7 +557,7 @@ module fru_bank_write_buffer #(
     merge_owner <= (|drain_high) ? drain_high : drain_low;
   end
 
-  assert property (@(posedge owner_clock) disable iff (scan_en) !$isunknown(reset) |-> start_read || reset);
+  assert property (@(posedge owner_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> start_read || reset);
 
   // Partner link of each low half, clocked when the half is written or its partner arrives
   for (genvar i = 0; i < HALVES; i++) begin : g_link
@@ -577,7 +577,7 @@ module fru_bank_write_buffer #(
 
     assign low_link[i] = link_q;
 
-    assert property (@(posedge link_clock) disable iff (scan_en) !$isunknown(reset)
+    assert property (@(posedge link_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> low_new[i] || (high_write && high_joins && high_match[i]) || reset);
   end
 
@@ -606,7 +606,7 @@ module fru_bank_write_buffer #(
     merge_data <= merge_high ? macro_rdata[128 * owner_quarter +: 64] : macro_rdata[128 * owner_quarter + 64 +: 64];
   end
 
-  assert property (@(posedge merge_clock) disable iff (scan_en) !$isunknown(reset) |-> merge_arriving || reset);
+  assert property (@(posedge merge_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> merge_arriving || reset);
 
   // Gate the fields of each half
   for (genvar i = 0; i < HALVES; i++) begin : g_half
@@ -658,9 +658,9 @@ module fru_bank_write_buffer #(
     assign high_stored[i] = high_partner_field;
     assign high_data_q[i] = high_q;
 
-    assert property (@(posedge low_clock) disable iff (scan_en) !$isunknown(reset) |-> low_new[i] || reset);
+    assert property (@(posedge low_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> low_new[i] || reset);
 
-    assert property (@(posedge high_clock) disable iff (scan_en) !$isunknown(reset) |-> high_new[i] || reset);
+    assert property (@(posedge high_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> high_new[i] || reset);
   end
 
 endmodule

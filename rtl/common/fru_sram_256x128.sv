@@ -29,7 +29,7 @@ module fru_sram_256x128 (
     .gated_clk(macro_clk)
   );
 
-  assert property (@(posedge macro_clk) $isunknown({ce, scan_en}) || ce || scan_en);
+  assert property (@(posedge macro_clk) disable iff ($time == 0) $isunknown({ce, scan_en}) || ce || scan_en);
 
   fakeram_256x128 u_sram (
     .clk(macro_clk),

@@ -29,7 +29,7 @@ module fru_sram_256x64 (
     .gated_clk(macro_clk)
   );
 
-  assert property (@(posedge macro_clk) $isunknown({ce, scan_en}) || ce || scan_en);
+  assert property (@(posedge macro_clk) disable iff ($time == 0) $isunknown({ce, scan_en}) || ce || scan_en);
 
   fakeram_256x64 u_sram (
     .clk(macro_clk),

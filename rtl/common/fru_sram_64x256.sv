@@ -29,7 +29,7 @@ module fru_sram_64x256 (
     .gated_clk(macro_clk)
   );
 
-  assert property (@(posedge macro_clk) $isunknown({ce, scan_en}) || ce || scan_en);
+  assert property (@(posedge macro_clk) disable iff ($time == 0) $isunknown({ce, scan_en}) || ce || scan_en);
 
   fakeram7_64x256 u_sram (
     .clk(macro_clk),

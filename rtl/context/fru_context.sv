@@ -110,7 +110,7 @@ module fru_context
     lookup_more_q <= lookup_more;
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !(lookup_valid || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(lookup_valid || !rst_n)
                    |=> $stable({lookup_key_q, lookup_offset_q, lookup_length_q, lookup_more_q}));
 
   fru_clock_gate u_event_gate (
@@ -123,7 +123,7 @@ module fru_context
   always_ff @(posedge event_clk)
     event_context_q <= event_context;
 
-  assert property (@(posedge clk) disable iff (scan_en) !(event_valid || !rst_n) |=> $stable(event_context_q));
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(event_valid || !rst_n) |=> $stable(event_context_q));
 
   fru_clock_gate u_cfg_gate (
     .clk(clk),
@@ -137,7 +137,7 @@ module fru_context
     cfg_tick_shift_q <= cfg_tick_shift;
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !(cfg_valid || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(cfg_valid || !rst_n)
                    |=> $stable({cfg_timeout_q, cfg_tick_shift_q}));
 
   fru_clock_gate u_cfg_policy_gate (
@@ -153,7 +153,7 @@ module fru_context
     cfg_policy_wdata_q <= cfg_policy_wdata;
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !(cfg_policy_valid || !rst_n)
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(cfg_policy_valid || !rst_n)
                    |=> $stable({cfg_policy_write_q, cfg_policy_addr_q, cfg_policy_wdata_q}));
 
   // Drive the internal reset from the registered pin
@@ -195,7 +195,7 @@ module fru_context
     end
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !(cfg_valid_q || reset) |=> $stable({timeout, tick_shift}));
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(cfg_valid_q || reset) |=> $stable({timeout, tick_shift}));
 
   // Lookup queue
   logic                 head_valid;

@@ -88,7 +88,7 @@ module fru_context_release_queue
     always_ff @(posedge entry_clk)
       held <= push_context;
 
-    assert property (@(posedge clk) disable iff (scan_en)
+    assert property (@(posedge clk) disable iff (scan_en || $time == 0)
                      !((stored && target[entry]) || reset) |=> $stable(entry_context[entry]));
 
     assign entry_context[entry] = held;

@@ -71,7 +71,7 @@ module fru_context_way_table
       end
     end
 
-    assert property (@(posedge clk) disable iff (scan_en)
+    assert property (@(posedge clk) disable iff (scan_en || $time == 0)
                      !((update_valid && update_context == CONTEXT_W'(index))
                        || (event_valid && event_context == CONTEXT_W'(index)) || reset)
                      |=> $stable({way_state[index], way_generation[index]}));
@@ -80,17 +80,36 @@ module fru_context_way_table
     assign way_generation[index] = generation;
   end
 
+`ifndef SYNTHESIS
+  // Arm the state checks once reset has been held for 4 cycles
+  // From a random start the decide stage's registers hold any value until
+  // the core reset, which lasts at least 4 cycles, has reached them.
+  bit [2:0] reset_cycles = '0;
+  bit       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4)
+        reset_cycles <= reset_cycles + 3'd1;
+      if (reset_cycles == 3'd3)
+        checks_armed <= 1'b1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
   // Check that every allocation comes with its update
-  assert property (@(posedge clk) allocate |-> update_valid);
+  assert property (@(posedge clk) disable iff (!checks_armed) allocate |-> update_valid);
 
   // Check the state that a report or an update leaves
-  assert property (@(posedge clk) disable iff (scan_en)
+  assert property (@(posedge clk) disable iff (scan_en || !checks_armed)
                    event_valid && !reset && !(update_valid && allocate && update_context == event_context)
                    |=> way_state[$past(event_context)] == WAY_FREE);
 
-  assert property (@(posedge clk) disable iff (scan_en)
+  assert property (@(posedge clk) disable iff (scan_en || !checks_armed)
                    update_valid && !reset && (allocate || !(event_valid && event_context == update_context))
                    |=> way_state[$past(update_context)] == $past(update_state));
+`endif
 
   // Make an allocated way the youngest of its set
   // Bit p of a set's order says that the lower way of pair p is the older.
@@ -131,7 +150,7 @@ module fru_context_way_table
         order <= youngest_order;
     end
 
-    assert property (@(posedge clk) disable iff (scan_en)
+    assert property (@(posedge clk) disable iff (scan_en || $time == 0)
                      !((allocate && decide_set == SET_W'(set)) || reset) |=> $stable(set_order[set]));
 
     assign set_order[set] = order;

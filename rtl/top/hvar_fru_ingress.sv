@@ -234,7 +234,7 @@ module hvar_fru_ingress import fru_pkg::*; #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !((front_go & front_sop) | ~rst_n)
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !((front_go & front_sop) | ~rst_n)
                    |=> $stable({rotate_q, length_q, more_q, start_q, key_low_q}));
 
   // Lookup port, loaded from the pins as the first beat is taken

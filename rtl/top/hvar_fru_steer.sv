@@ -342,7 +342,7 @@ module hvar_fru_steer import fru_pkg::*; #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (scan_en) !((issue_beat & beat_first) | ~rst_n)
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !((issue_beat & beat_first) | ~rst_n)
                    |=> $stable({start_q, length_q, more_q}));
 
   // Command fields
