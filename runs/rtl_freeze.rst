@@ -137,6 +137,17 @@ describes the ring frame change.
      - The top's global route: with one gate for the relay's stages along
        the strip, the steer-to-relay paths missed setup by 179 ps, against
        70 ps without it.
+   * - the commit after 387f971 that names this row
+     - The context partition's configuration pin registers
+       (``cfg_timeout_q``, ``cfg_tick_shift_q``) and the bank's alert
+       output register (``alert_data``) are clocked every cycle again, the
+       latter with its load enable, as in release 1.1; the settings behind
+       the configuration pins stay gated.
+     - The project's clock check on the layouts of 387f971 (trial T0 in
+       ``power_recovery.rst``, Clock and hold trials of release 1.2):
+       behind their new gates these registers came up to 25.2 ps later
+       than the top's registers that face them across the pins, over the
+       specification's 20 ps.
 
 No change moves a value that a port, a counter or a readable register
 shows; the locked release 1.1 testbench judges that, and passes on the

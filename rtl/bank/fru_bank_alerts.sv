@@ -87,25 +87,17 @@ module fru_bank_alerts
     end
   end
 
-  // Output record, clocked when a record leaves
-  logic data_clock;
-
-  fru_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(pop || reset),
-    .scan_en(scan_en),
-    .gated_clk(data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
+  // Output record, loaded when a record leaves
+  // It drives the partition's pins and stays on the free clock with an
+  // enable: the top's registers that face it are on the free tree, and a
+  // gate here brings those pairs more than 20 ps apart.
+  always_ff @(posedge clk) begin
     if (reset) begin
       alert_data <= 64'd0;
-    end else begin
+    end else if (pop) begin
       alert_data <= {records[head][61:58], 2'b00, records[head][57:0]};
     end
   end
-
-  assert property (@(posedge data_clock) disable iff (scan_en || $time == 0) !$isunknown(reset) |-> pop || reset);
 
   // Records, each clocked when it is written
   for (genvar e = 0; e < ALERT_ENTRIES; e++) begin : g_record

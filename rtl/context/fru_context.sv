@@ -93,7 +93,6 @@ module fru_context
   // during the registered reset.
   logic lookup_clk;
   logic event_clk;
-  logic cfg_clk;
   logic cfg_policy_clk;
 
   fru_clock_gate u_lookup_gate (
@@ -125,20 +124,14 @@ module fru_context
 
   assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(event_valid || !rst_n) |=> $stable(event_context_q));
 
-  fru_clock_gate u_cfg_gate (
-    .clk(clk),
-    .enable(cfg_valid || !rst_n),
-    .scan_en(scan_en),
-    .gated_clk(cfg_clk)
-  );
-
-  always_ff @(posedge cfg_clk) begin
+  // The settings' pin registers stay on the free clock: the top's
+  // configuration registers that drive these pins are on the free tree, and
+  // a gate here brings the pairs that face each other across the pins more
+  // than 20 ps apart. The settings registers behind them are gated.
+  always_ff @(posedge clk) begin
     cfg_timeout_q <= cfg_timeout;
     cfg_tick_shift_q <= cfg_tick_shift;
   end
-
-  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !(cfg_valid || !rst_n)
-                   |=> $stable({cfg_timeout_q, cfg_tick_shift_q}));
 
   fru_clock_gate u_cfg_policy_gate (
     .clk(clk),
