@@ -29,6 +29,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Feed the partitions and their facing registers from the clock port
 if {[llength $partitions] > 0} {
+  if {[llength $top_tree_delay]} {
+    set delayed [delay_top_tree $top_tree_delay]
+    puts "Partition clocks: [llength $delayed] buffers ahead of the top's tree"
+  }
   if {$partition_trunk_rule ne ""} {
     create_ndr -name $partition_trunk_rule -width $partition_trunk_width -spacing $partition_trunk_spacing
   }

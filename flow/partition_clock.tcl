@@ -81,6 +81,46 @@ proc detach_facing_registers {detached patterns} {
   return $facing
 }
 
+# Delay the top's own tree behind the clock port
+# Each buffer of the list goes ahead of the tree's root, in order from the
+# port, beside the root. The partitions' trunks stay on the port's net, so
+# that each starts early against its targets at both corners and its pads
+# can balance the two. Returns the cells added.
+proc delay_top_tree {masters} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net [[$block findBTerm clk] getNet]
+  set roots {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend roots [$term getInst]
+    }
+  }
+  if {[llength $roots] != 1 || ![string match BUF* [[[lindex $roots 0] getMaster] getName]]} {
+    error "the clock port drives [llength $roots] cells, not the tree's root buffer alone"
+  }
+  set cell [lindex $roots 0]
+  set added {}
+  foreach master [lreverse $masters] {
+    set input [$cell findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    set index [llength $added]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_top_delay_$index]
+    set output [odb::dbNet_create $block clknet_top_delay_$index]
+    $output setSigType CLOCK
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $output
+    $input connect $output
+    lassign [$cell getLocation] x y
+    $pad setLocation $x [expr {$y - round(1.0 * $dbu)}]
+    $pad setPlacementStatus PLACED
+    lappend added $pad
+    set cell $pad
+  }
+  return $added
+}
+
 # Add a clock buffer of the trunks
 proc trunk_buffer {master input x y} {
   global partition_cell_count
@@ -282,9 +322,48 @@ proc offsets_at {pin targets {added {0.0 0.0}}} {
   return $offsets
 }
 
+# Mean latency inside a partition of its registers that face the top
+# Each view's stage writes a table of the late clock arrival at the
+# registers behind each port; the mean of that table, without the late
+# derate of the constraints, stands for the partition's registers. The
+# midpoint of the view's earliest and latest clock paths does not: it
+# follows the extremes, the SRAMs' gated clocks among them, and moved
+# 14 ps against the port registers between two layouts of the context
+# partition whose port registers sat 16 and 30 ps after it (trials T0 and
+# T1, run record "Power and area of release 1.1", Clock and hold trials of
+# release 1.2).
+proc partition_port_mean {master corner} {
+  global partition_table_derate
+  set variable [expr {$corner eq "fast" ? "FAST_BLOCK_LIBS" : "BLOCK_LIBS"}]
+  foreach lib [split $::env($variable)] {
+    if {![string match "${master}_*.lib" [file tail $lib]]} {
+      continue
+    }
+    set file [file join [file dirname $lib] ${master}_port_clocks_$corner.txt]
+    set in [open $file]
+    set values {}
+    foreach line [split [read $in] "\n"] {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      set fields [split $line "\t"]
+      if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+        error "$file: unreadable line: $line"
+      }
+      lappend values [lindex $fields 2]
+    }
+    close $in
+    if {[llength $values] == 0} {
+      error "$file lists no register"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values] / $partition_table_derate}]
+  }
+  error "no view of $master among $::env($variable)"
+}
+
 # Pad each trunk and its tap up to their targets
 # The pin is clocked at the top's mean register latency less the mean
-# insertion of the partition's view, and the tap's registers at the
+# latency of the partition's port registers, and the tap's registers at the
 # partition's mean, at both corners. A partition that its trunk reaches late
 # draws its tap's registers no further than the reach from the top's mean:
 # some of them are port registers, which sign-off holds to a window of that
@@ -326,7 +405,7 @@ proc balance_partition_clocks {trunks facing} {
     lassign $trunk inst last tap_cell
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set insertion [list [partition_insertion $master $::env(BLOCK_LIBS)] [partition_insertion $master $::env(FAST_BLOCK_LIBS)]]
+    set insertion [list [partition_port_mean $master slow] [partition_port_mean $master fast]]
     set pin_growth {0.0 0.0}
     if {[dict exists $partition_pin_growth $name]} {
       set pin_growth [dict get $partition_pin_growth $name]
@@ -384,8 +463,8 @@ proc tap_registers {tap_cell} {
 # Later repairs would otherwise size or remove the buffers, which were put
 # in by script.
 proc hold_partition_clocks {} {
-  set cells [get_cells -quiet clkbuf_partition_*]
-  set nets [get_nets -quiet clknet_partition_*]
+  set cells [get_cells -quiet {clkbuf_partition_* clkbuf_top_delay_*}]
+  set nets [get_nets -quiet {clknet_partition_* clknet_top_delay_*}]
   if {[llength $cells] == 0} {
     error "no partition clock trunk was built"
   }

@@ -97,6 +97,18 @@ set clock_max_skew 40
 # registers, and small buffers ahead of the last trunk buffer and of the tap
 # buffer delay each branch to its target.
 set partition_trunk_buffer BUFx16f_ASAP7_75t_SL
+# A trunk's long wires keep their delay at the fast corner while its cells
+# and the top's tree speed up, so a trunk that meets its target at the slow
+# corner comes 6 to 18 ps late at the fast one. Pads add delay at both
+# corners in the ratio of the cells and cannot take it back, and the context
+# partition and bank 3 came out late at both corners unpadded, which left
+# their means up to 15.7 ps and their facing pairs up to 32 ps apart from
+# the top's in the flat clock check. A buffer ahead of the top's own tree
+# delays every register of the top by about one pad, so that every trunk
+# starts early and its pads can split the two corners' offsets (trials T2
+# and T3, run record "Power and area of release 1.1", Clock and hold trials
+# of release 1.2).
+set top_tree_delay {BUFx2_ASAP7_75t_L}
 set partition_tap_buffer BUFx12f_ASAP7_75t_L
 set partition_pad_buffer BUFx2_ASAP7_75t_L
 set partition_pad_limit 16
@@ -130,6 +142,11 @@ set partition_tree_growth {9.0 4.0}
 # changed layout moves it, the flat clock check (scripts/clock_report.tcl)
 # fails a partition mean more than 15 ps off the top's or a facing pair
 # over 20 ps.
+# The partitions' tables of port register arrivals carry the late derate of
+# their constraints (set_timing_derate -late 1.05), which the trunks' targets
+# take off.
+set partition_table_derate 1.05
+
 set partition_pin_growth {
   u_context {-16.4 -22.6}
   u_bank0 {6.5 -0.2}
