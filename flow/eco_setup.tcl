@@ -6,8 +6,8 @@ set reports $build/reports
 set block [ord::get_db_block]
 
 # Time the routed wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+source flow/routed_rc.tcl
+extract_routed
 stage_summary $reports/5_4_before.txt
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $reports/5_4_before_ends.txt
 

@@ -20,12 +20,15 @@ check_placement
 
 # Extract and time both corners
 # The kit has one set of extraction rules, which serves both corners.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+source flow/routed_rc.tcl
+extract_routed
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/6_hold_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 500 -format end > $reports/6_setup_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.txt
 source flow/clock_report.tcl
 clock_report $reports/6_clock_tree.txt
-stage_summary $reports/6_summary.txt [list drc $drc wiring_faults $wiring_faults antenna_violations $antennas]
+set report [open $reports/6_electrical.txt]
+set electrical [regexp -all -line {\(VIOLATED\)} [read $report]]
+close $report
+stage_summary $reports/6_summary.txt [list drc $drc wiring_faults $wiring_faults antenna_violations $antennas electrical_violations $electrical]

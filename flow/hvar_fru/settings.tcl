@@ -250,8 +250,20 @@ foreach vt {L SL} {
 }
 
 # Slew repairs with scan_en free
-# None at the top. A repair after the hold cells strung weak buffers along
-# the strip's long nets (the relay to u_bank3 lost 280 ps at global route)
-# and crowded u_bank3's south-west corner, which the router then could not
-# clear (1,986 markers after the routed hold stage).
-set slew_repair_steps {}
+# Only after the routed repair. One after the hold cells on the global
+# routes strung weak buffers along the strip's long nets (the relay to
+# u_bank3 lost 280 ps at global route) and crowded u_bank3's south-west
+# corner, which the router then could not clear (1,986 markers after the
+# routed hold stage). On the routed layout the repair cuts no net for its
+# length and takes only pins over their limits: sign-off found one net of
+# c9d7c58 over the 320 ps limit in both modes, 329 ps from
+# u_context/result_key[11], which the flow had reported and left.
+set slew_repair_steps {eco_hold}
+
+# Cut resistances for the routed repairs, in ohms a cut
+# Sign-off's extraction gives the kit's cuts these resistances, and the
+# technology LEF none. Without them the routed repair timed the top's hold
+# at u_alerts.g_hold[2].held[1] at +16.3 ps, where sign-off found -1.1 ps on
+# c9d7c58, the capture clock's gated subtree coming 24 ps later there; 14
+# ends missed hold by up to 1.1 ps.
+set extraction_cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
