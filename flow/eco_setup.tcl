@@ -53,6 +53,37 @@ set_dont_use $delay_cells
 set eco_hold_area [expr {[cell_area] - $area_setup}]
 repair_slews eco_hold
 
+# Buffer a partition's output that still breaks its slew limit at the pin
+# The partition's view gives the pin its own output transition, 261 ps at
+# the least load for one pin of the context partition, so the repair above
+# buffers the net further on and leaves the pin over the limit. A small
+# buffer at the pin leaves the pin only its input and a short wire.
+if {![info exists eco_pin_buffer]} {
+  set eco_pin_buffer BUFx2_ASAP7_75t_L
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+sta::with_output_to_variable violators {report_check_types -max_slew -violators}
+set pin_buffers 0
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set term [$inst findITerm [lindex [split $name /] end]]
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    error "$name has no place on the layout"
+  }
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $eco_pin_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_pin_buffer
+  incr pin_buffers
+}
+puts "Routed repair: $pin_buffers partition outputs buffered at the pin"
+
 # Place the new and resized cells, leaving the others where they are
 set locked {}
 foreach inst [$block getInsts] {
