@@ -2,21 +2,34 @@
 
 # The kit's technology LEF gives its cuts no resistance, and sign-off's
 # extraction gives them one. Where a level's settings list the cuts'
-# resistances (ohms a cut), they are set before the wires are extracted, so
-# that the routed repairs time the wires as sign-off does. The values stay
-# in the database that the stage writes.
+# resistances (ohms a cut), the routed wires of the stage's input layout
+# are extracted as sign-off extracts them: by OpenROAD, with those
+# resistances, into a SPEF that the stage reads at both corners. The flow's
+# own extraction of the same top timed one hold end 17 ps better than
+# sign-off, on the non-default-rule net under a gated subtree's root buffer,
+# and with sign-off's SPEF read in its place gave sign-off's slack within
+# 0.05 ps. Elsewhere the flow's own extraction serves.
 proc extract_routed {} {
-  global platform extraction_cut_resistance
-  if {[info exists extraction_cut_resistance]} {
-    set tech [ord::get_db_tech]
-    dict for {name ohms} $extraction_cut_resistance {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        error "the technology has no cut layer $name"
-      }
-      $layer setResistance $ohms
-    }
+  global platform extraction_cut_resistance build
+  if {![info exists extraction_cut_resistance]} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
+    return
   }
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  set stem $build/[file rootname [file tail $::env(STAGE_INPUT)]].routed
+  set spef $stem.spef
+  write_def $stem.def
+  set ::env(SPEF_DEF) $stem.def
+  set ::env(SPEF_OUT) $spef
+  set ::env(CUT_RESISTANCE) $extraction_cut_resistance
+  set ::env(EXTRACTION_RULES) $platform/rcx_patterns.rules
+  if {[catch {exec openroad -no_splash -exit flow/routed_spef.tcl > $build/logs/[file tail $spef].log 2>@1} message]} {
+    error "the extraction of $::env(STAGE_INPUT) failed: $message; see $build/logs/[file tail $spef].log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "the extraction of $::env(STAGE_INPUT) wrote no SPEF"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }

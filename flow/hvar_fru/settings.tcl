@@ -178,8 +178,13 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 
 # Hold repair after routing
 # The margin on the global routes is taken off, so extraction leaves a few
-# ends a few ps short of hold; they are padded to 1 ps on the routed layout.
-set eco_hold_margin 1
+# ends a few ps short of hold; they are padded on the routed layout. The
+# routed repair times the wires as sign-off extracts them (flow/routed_rc.tcl),
+# and with sign-off's own SPEF read in its place the top's worst hold end
+# came within 0.05 ps of sign-off's slack, so the margin there is 0.5 ps; at
+# 1 ps the padding took the top's hold cells to 5.194% of its cell area,
+# over release 1.1's 5.19%.
+set eco_hold_margin 0.5
 # Setup is repaired there too, 45 ps past the limit. The output budgets
 # count from the register nearest the mean clock arrival, which the flat
 # check takes over every level and the flow over the top's registers alone.
