@@ -137,7 +137,7 @@ describes the ring frame change.
      - The top's global route: with one gate for the relay's stages along
        the strip, the steer-to-relay paths missed setup by 179 ps, against
        70 ps without it.
-   * - the commit after 387f971 that names this row
+   * - e0cf1ca
      - The context partition's configuration pin registers
        (``cfg_timeout_q``, ``cfg_tick_shift_q``) and the bank's alert
        output register (``alert_data``) are clocked every cycle again, the
