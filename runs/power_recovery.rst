@@ -680,3 +680,312 @@ Not measured
   one.
 - The partitions' scan links on a chain order by clock leaf. No such order
   was built for them.
+
+Clock and hold trials of release 1.2
+------------------------------------
+
+The first release build of release 1.2 (commit 387f971, repeated on
+e35074d with the same layouts) signed off its partitions, but the project's
+checks failed on two targets of the release: facing registers more than
+20 ps apart across the partition pins, and the top's hold cells over
+release 1.1's share of its cell area. Each trial below is a private build
+of every level at the flow's pinned thread count, judged by the project's
+clock and area checks (``make checks-clocks-hvar_fru``,
+``make checks-area-hvar_fru``) on its final layouts. A pair is a top
+register and a partition register that face each other across a pin; the
+counts add both corners.
+
+.. list-table:: Trials on the facing pairs, the partition means and the top's hold share
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Routed top (flow)
+     - Clock check
+     - Top's hold cells (area check)
+   * - S1
+     - on 387f971, the top's tree skew bound 25 ps instead of 40
+     - not routed: global route left one gcell edge over capacity
+     - not run
+     - 4,890 behind the tree instead of 5,650 (flow count)
+   * - T0
+     - 387f971 as built (e35074d)
+     - setup +42.7 ps, hold +6.8 ps, no DRC marker
+     - means within 15 ps; 359 pairs over 20 ps (u_context 18 on
+       ``cfg_timeout_q``, u_bank0 6, u_bank1 43, u_bank3 211 on
+       ``alert_data``, u_bank2 81 on ``stat_verdict_latency_max``); skew
+       63.9 ps
+     - 10,333, 6.26% (over 5.19%); 36,465 in the whole design
+   * - T1
+     - e0cf1ca: the pin registers of T0's context and alert pairs on the
+       free clock again
+     - the routed setup repair left 42 routing violations, and the stage
+       stopped
+     - not run; the facing stage's estimate left 358 top registers over
+       the bound, 207 of them facing u_context
+     - 5.35% by the flow's count
+   * - T2
+     - T1 with each trunk aimed at the mean of the partition's port
+       register table
+     - setup +25.0 ps, hold +6.9 ps, no DRC marker
+     - u_bank0's mean -17.5 ps (slow) and u_context's +15.7 ps (fast);
+       555 pairs over 20 ps; skew 84.0 ps
+     - 7,815, 4.85% (met); 27,487 in the whole design
+   * - T3
+     - T2 with one BUFx2 ahead of the top's tree (c9d7c58)
+     - setup +31.7 ps, hold +8.2 ps, no DRC marker
+     - u_bank0's mean -16.0 ps (slow); 131 pairs over 20 ps (u_bank0 2
+       at -20.1 ps, slow; u_bank3 129 at up to +26.2 ps, fast, from
+       ``u_command_relay.data_out`` to ``cmd_data_q``); skew 73.0 ps
+     - 8,122, 5.11% (met); 27,794 in the whole design
+   * - T4
+     - T3 with the cuts' resistances in the routed repair's extraction and a
+       buffer at the pin of a partition output over its slew limit
+       (c4a8a47)
+     - setup +33.2 ps, hold +8.3 ps, no DRC marker
+     - u_bank0's mean -16.2 ps (slow); 129 pairs over 20 ps (u_bank3,
+       fast); flat setup -8.4 ps at ``out_key[35]`` (slow), where T3's
+       worst end was +4.1 ps
+     - 8,122, 5.11% (met)
+   * - T5
+     - T4 with the routed repair timed from a SPEF that OpenROAD extracts
+       as sign-off does, hold margin 1 ps (not committed)
+     - setup +4.1 ps, hold +8.1 ps, no DRC marker
+     - not run
+     - 8,329, 5.194% (over 5.19%)
+   * - T6
+     - T5 with a routed hold margin of 0.5 ps (0e55e70)
+     - setup +4.3 ps, hold +8.1 ps, no DRC marker
+     - u_bank0's mean -16.0 ps (slow); 129 pairs over 20 ps (u_bank3,
+       fast); flat setup -8.2 ps at ``out_key[35]`` (slow)
+     - 8,239, 5.15% (met); 27,911 in the whole design
+
+What each trial showed:
+
+- T0 to T1. Behind a new clock gate a partition's pin register comes later
+  than the free registers beside it, and T0's worst pairs were such
+  registers: the context's configuration pin registers and the bank's
+  alert output. T1 clocks them every cycle again. The context partition's
+  new layout then put its port registers 30 ps after the midpoint of its
+  view's earliest and latest clock paths, where T0's sat 16 ps after it
+  (slow corner, from the view's clock tree arcs and the partition's table
+  of port register arrivals). The trunks aimed at that midpoint, so the
+  context partition came about 30 ps late.
+- T1 to T2. The targets now come from the port register tables. The
+  flow's estimate of each partition's offset after the tree then tracked
+  the clock check's means within 4 ps, at both corners. But each trunk's
+  long wires keep their delay at the fast corner while the cells speed
+  up: every partition came 6 to 18 ps later against the top at the fast
+  corner than at the slow one, and the context partition and bank 3 were
+  late at both corners with no pad, which pads cannot take back.
+- T2 to T3. With the top's tree one buffer later (20.6 ps at the slow
+  corner, 11.0 ps at the fast), every trunk starts early and takes one to
+  four pads that split its two corners' offsets. What is left is the
+  width of that split: 17.7 to 18.5 ps for banks 0 and 3, 8.8 to 11.8 ps
+  for the others. Bank 0 lands 16.0 ps early at the slow corner, and bank
+  3 9.6 ps late at the fast one (the flow's estimate), where its command
+  pin registers, behind the bank's command gate, sit 9 ps after its other
+  port registers. The command relay's registers each face the same bit in
+  all four banks, so the facing stage cannot move them to suit bank 3
+  alone.
+- Hold. The top's hold cells fell with the partitions' new layouts in T2
+  and T3, from 10,333 to 7,815 and 8,122, with no change to the hold
+  repair, its margins or the tree's settings.
+- T3 to T6. Sign-off's whole run of T3's top failed hold at the fast
+  corner (14 ends, the worst -1.06 ps at ``u_alerts.g_hold[2].held[1]``)
+  and one slew (329 ps at ``u_context/result_key[11]``, against 320 ps).
+  The flow had timed that hold end at +16.3 ps: sign-off's clock arrives
+  24 ps later at the capture register, under a gated subtree whose root
+  buffer drives a long net of the tree's non-default rule. T4 gave the
+  flow's extraction the cuts' resistances that sign-off gives them, which
+  moved that end by 0.3 ps. Sign-off's own SPEF, read into the flow's
+  session of the same layout, gave -0.82 ps against sign-off's -0.78 ps,
+  so the difference lay in the extraction itself. T5 and T6 time the routed
+  repair from a SPEF that OpenROAD extracts from the layout as sign-off
+  does; the padding that this asks cost 5.4 um2 of hold cells more at a
+  margin of 1 ps than at 0.5 ps.
+- Slew. The context partition's output buffer for ``result_key[11]``
+  stands 146 um from its pin, so the partition's view gives the pin 34 fF
+  of its own and a transition of 261 ps at its least load. A buffer at
+  the pin on the top's side (T4) took the pin from 329 to 324 ps; what is
+  left comes from inside the partition, whose flow places no output
+  buffer at its pins.
+
+The release build is c9d7c58's (T3) for the partitions and T6's top. What
+would close the last pairs is a trunk whose delay scales with the corners
+as the top's tree does (shorter steps, more cell delay) or a bank command
+register on the free clock, and what would close the slew is an output
+buffer at each partition pin inside the partition; none of these was
+tried.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+The figures of release 1.2 come from its release build (``signoff_runs.rst``,
+Release 1.2): the partitions of c9d7c58 and the top of 0e55e70, with
+``scripts/power_classes.py`` run on each level's sign-off folder and routed
+DEF as for release 1.1 above. Release 1.1's figures are those of the
+sections above.
+
+.. list-table:: Sign-off power by level, mW (workload run, 853 ps, typical corner)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - fru_bank, each of four
+     - 63.01
+     - 38.48
+     - -38.9%
+   * - fru_context
+     - 27.81
+     - 14.57
+     - -47.6%
+   * - hvar_fru, own cells
+     - 47.93
+     - 47.31
+     - -1.3%
+   * - Whole design (the top's ``power_mw``)
+     - 327.76
+     - 215.78
+     - -34.2%
+
+.. list-table:: Power of the chip by class, mW (four banks, the context partition and the top's own cells)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Release 1.2
+     - 1.2: 4 x fru_bank, fru_context, hvar_fru own
+   * - Fixed SRAM power
+     - 98.00
+     - 98.00
+     - 88.00, 10.00, 0
+   * - Macro clock pins
+     - 88.37
+     - 19.53
+     - 18.34, 1.19, 0
+   * - Registers, free clock
+     - 38.76
+     - 10.30
+     - 6.00, 0.35, 3.95
+   * - Data buffers
+     - 29.16
+     - 26.78
+     - 6.07, 0.29, 20.42
+   * - Clock buffers and gates
+     - 26.96
+     - 17.16
+     - 9.05, 1.42, 6.70
+   * - Registers, gated clock
+     - 26.52
+     - 26.00
+     - 12.29, 0.39, 13.32
+   * - Logic
+     - 11.55
+     - 10.22
+     - 7.86, 0.30, 2.07
+   * - Leakage
+     - 4.79
+     - 4.68
+     - 4.01, 0.55, 0.12
+   * - Hold cells
+     - 2.39
+     - 1.93
+     - 1.17, 0.02, 0.74
+   * - SRAM outputs
+     - 1.27
+     - 1.20
+     - 1.13, 0.06, 0
+   * - Total
+     - 327.76
+     - 215.78
+     - 153.91, 14.57, 47.31
+
+The SRAM clock pins fell by 68.8 mW and the free registers by 28.5 mW; the
+top's own cells changed little (47.93 to 47.31 mW): its data buffers
+(20.42 mW) and gated registers (13.32 mW, most of them in ``u_merge`` and
+``u_delay_line``) were gated already in release 1.1, and its command relay
+stays on the free clock (``rtl_freeze.rst``, a7fb912).
+
+.. list-table:: Placed cells, cell area and hold cells by level (the area check's counts)
+   :header-rows: 1
+
+   * - Level
+     - Placed cells, 1.1 / 1.2
+     - Cell area um2, 1.1 / 1.2
+     - Hold cells, 1.1 / 1.2
+     - Hold share, 1.1 / 1.2
+   * - fru_bank
+     - 96,797 / 76,809
+     - 14,879.1 / 13,511.3
+     - 20,338 / 4,709
+     - 8.68% / 2.43%
+   * - fru_context
+     - 20,467 / 18,643
+     - 3,218.3 / 3,120.3
+     - 2,251 / 836
+     - 4.39% / 1.66%
+   * - hvar_fru
+     - 75,896 / 74,985
+     - 11,786.8 / 11,742.9
+     - 8,646 / 8,239
+     - 5.19% / 5.15%
+   * - Whole design (four banks)
+     - 483,551 / 400,864
+     - 74,521.5 / 68,908.4
+     - 92,249 / 27,911
+     -
+
+Placed cells and cell area leave out fill, decap, taps and SRAMs. The
+bank's SRAMs run at chip-enable duties of 1.7% (coverage and page tables)
+and 35.0 to 35.7% (pool) on the workload, and the context partition's at
+0 to 13.7%; behind their gates their clock pins now draw 4.58 mW in the
+bank (1.1: 18.94 mW) and 1.19 mW in the context partition (12.63 mW).
+
+Mutants that survive, by module (each level's whole run of the release
+build draws 30, of which 20 in control logic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught
+     - Survivors (draw number, module)
+   * - fru_context
+     - 27 of 30, 16 of 20 in control
+     - 16 and 31 ``fru_context_way_table``; 23 ``fru_context`` (the
+       settings gate's enable stuck at 1: the top holds the configuration
+       pins at the written value between writes, so loading them every
+       cycle shows at no pin); 92 ``fru_context_compare``; 98
+       ``fru_context_policy_port``; 108 and 109 ``fru_context_decide``
+   * - fru_bank
+     - 26 of 30, 19 of 20 in control
+     - 4 ``fru_bank_job``; 7 ``fru_bank_alerts``; 13 ``fru_bank_pool``; 28
+       ``fru_bank_write_buffer``; 99 ``fru_bank_rows``
+   * - hvar_fru
+     - 28 of 30, 17 of 20 in control
+     - 0 ``fru_bank_rows``; 2 and 90 ``fru_bank_write_buffer``; 95
+       ``hvar_fru_ring_node``; 101 ``fru_bank_pool`` (the top's draws take
+       in the partitions' RTL)
+
+Abstracts against release 1.1
+-----------------------------
+
+``make handoff`` of edd1bf0 in a fresh clone wrote release 1.1's abstracts
+again; its routed top's pins equal ``flow/hvar_fru/pins.txt``, the table
+taken from the release build of edd1bf0. Against the abstracts that
+``make handoff`` wrote in the release build of 1.2:
+
+.. code-block:: text
+
+   $ diff 1.1/build/handoff/lef/hvar_fru.lef 1.2/build/handoff/lef/hvar_fru.lef; echo $?
+   0
+   $ sha256sum 1.1/build/handoff/lef/hvar_fru.lef 1.2/build/handoff/lef/hvar_fru.lef
+   5ee7127377b874950e2215129a4a7af48a6a7c76d3de96f31e6767e31437322b  1.1/build/handoff/lef/hvar_fru.lef
+   5ee7127377b874950e2215129a4a7af48a6a7c76d3de96f31e6767e31437322b  1.2/build/handoff/lef/hvar_fru.lef
+
+The top's abstract holds 1,436 pins, SIZE 594 BY 297, and obstructions on
+M1 to M7, and is byte-equal to release 1.1's, as are the abstracts of
+fru_bank and fru_context (``cmp`` of each pair).
