@@ -61,29 +61,33 @@ corner.
      - Typical corner
      - Fast corner
    * - Mean arrival of the top's ``clk`` registers (sign-off)
-     - 424.4 ps
-     - 316.1 ps
-     - 254.8 ps
+     - 435.4 ps (1.1: 424.4)
+     - 323.9 ps (316.1)
+     - 260.5 ps (254.8)
    * - Top's ``clk`` port registers, from that mean (project's check)
-     - -16.0 to +14.5 ps
+     - -12.6 to +18.1 ps
      - not measured
-     - -8.7 to +10.6 ps
+     - -8.2 to +15.7 ps
    * - Mean arrival of the ``ring_clk`` registers (sign-off)
-     - 224.1 ps
-     - 168.7 ps
-     - 137.4 ps
+     - 213.9 ps (224.1)
+     - 161.3 ps (168.7)
+     - 130.9 ps (137.4)
    * - ``ring_clk`` port registers, from that mean (project's check)
-     - -2.8 to +8.8 ps
+     - -2.2 to +1.1 ps
      - not measured
-     - -7.1 to +1.6 ps
+     - -1.7 to +2.1 ps
 
-The means come from the whole sign-off run of the release 1.1 top (the
-ECO's configuration) in the release build of commit edd1bf0, and the port
-registers' spread from
+The means come from the whole sign-off run of the release 1.2 top in its
+release build (top of commit 0e55e70), and the port registers' spread from
 the project's flat clock check on the same layouts, which takes the mean of
-early and late arrival with the derates applied. The insertion delay of
-every flop and SRAM clock pin is at most 468.0 ps at the slow corner with
-the late derate, and the core skew over all levels is 45.1 ps.
+early and late arrival with the derates applied; release 1.1's means stand
+in brackets. Against release 1.1 the ``clk`` registers come 11.0 ps later at
+the slow corner, 7.8 ps at the typical and 5.7 ps at the fast, because one
+buffer now stands ahead of the top's own tree; balance the neighbors that
+face the unit to the new figures. The ``ring_clk`` registers come 10.2, 7.4
+and 6.5 ps earlier. The insertion delay of every flop and SRAM clock pin is
+at most 487.4 ps at the slow corner with the late derate, and the core skew
+over all levels is 73.4 ps.
 
 Resets
 ======
@@ -329,11 +333,8 @@ Views
 =====
 
 ``make handoff`` writes the views of all three levels into
-``build/handoff`` from the final database of each level: the partitions
-from the build folder, and the top of release 1.1 from the ECO's folder
-(``build/eco``), where ``make eco`` applies the ring frame change to the
-routed top of release 1.0.
-It never runs a layout step. A view is written again only when its level's
+``build/handoff`` from the final database of each level in the build
+folder. It never runs a layout step. A view is written again only when its level's
 final database, its constraints or its script have changed, and each file can
 also be made alone by its path, for example ``make
 build/handoff/lib/fru_bank_fast.lib``. Every Liberty, SPEF and SDC file comes
