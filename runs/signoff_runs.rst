@@ -914,3 +914,117 @@ and the project's checks, so that no layout run shares the machine with a
 partition's audit. Each level's tool times are written beside its log
 (``build/signoff-LEVEL.times``), and the release build's times are given in
 its section below.
+
+Release 1.2
+-----------
+
+The release build began as ``make -j 3 signoff SIGNOFF_FLAGS=--record`` of
+commit c9d7c58 in a fresh clone with an empty build folder, started at
+02:37. It built every layout first (done by 02:47), then ran the
+partitions' whole runs side by side (a CI trial of c9d7c58 shared the
+machine with them from 02:51 to 03:15), then the top's run and the
+project's checks.
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fru_bank: SIGNOFF PASS fru_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Whole runs of the partitions (``build/signoff-LEVEL.times``)
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Longest tool runs
+   * - fru_context
+     - 27 min (tool runs over 25.0 min)
+     - timing audit shift/SS, 9.1 min; DRC window, 8.5 min; gate-level
+       workload run, 8.2 min
+   * - fru_bank
+     - 48 min (tool runs over 44.3 min)
+     - timing audit func/SS, 36.2 min; shift/SS, 32.6 min; activity build,
+       23.0 min
+
+The bank's audits ran well inside the three hours that its patience gives.
+
+The top of c9d7c58 failed its whole run on two items, and the run was
+stopped before its DRC once both were known:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_context/result_key[11] 0.3287 ns (at most 0.32), wire41677/A 0.3287 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.001058 ns (at least 0), u_alerts.g_pin[1].pin_rest[1]$_DFF_P_/QN to u_alerts.g_hold[2].held[1]$_DFF_P_/D; 14 of 38816 endpoints miss, by 0.007123 ns in all
+
+The project's checks on those layouts passed the area (the top's hold
+cells 5.11%), scan and flat timing checks and failed the clock check on
+u_bank0's mean (-16.0 ps, slow) and 131 facing pairs (trial T3 in
+``power_recovery.rst``, Clock and hold trials of release 1.2).
+
+Commits 0e077b9, c4a8a47 and 0e55e70 then changed the top's routed repair
+(trials T4 to T6 there). Each of those tops was built from its commit's
+files in a second build folder, where the partitions' late stages ran
+again and wrote byte-equal databases, views and port tables, and was
+copied into the release build's folder with its stage digests. The whole
+run of c4a8a47's top was stopped after its timing checks, which still
+found 9 hold ends short by up to 0.78 ps and the slew at 324 ps. The top of
+0e55e70 is the release top:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 278 s
+           fail slew/func/SS: 2 pins over; worst eco_pin_buffer47871/A 0.3241 ns (at most 0.32), u_context/result_key[11] 0.3241 ns (at most 0.32) [open: ...]
+           fail slew/shift/SS: 2 pins over; worst eco_pin_buffer47871/A 0.3241 ns (at most 0.32), u_context/result_key[11] 0.3241 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed, 396 s
+   PASS  drc          3 of 3 items passed, 1926 s
+   PASS  faults       6 of 6 items passed, 165 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hvar_fru (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, record
+
+Its figures: power 215.78 mW (goal at most 262), setup +5.1 ps, hold +8.1
+ps, lines 99.5% and branches 98.5%, mutants 28 of 30 and 17 of 20 in
+control, 35,588 synthesized cells, static drop 0.76%. Its tool runs took
+34.8 min in all, the longest the func/SS timing audit (13.4 min), and the
+whole run 39 minutes (05:17 to 05:56). A first start of this run read
+``signoff/pending`` with two rows for the hold misses of c4a8a47, which no
+longer failed, and it failed them ("nothing fails under the pending row:
+remove the row"); it was stopped, the rows removed and the run started
+again.
+
+The project's checks on the same layouts (``make checks``) passed the area
+(the top's hold cells 5.15%, 27,911 in the whole design), scan (24 chains,
+104,446 flops) and four-state reset checks and the flat timing of the
+shift and tester modes and of the func mode at the fast corner, and
+failed the clock check (u_bank0's mean -16.0 ps at the slow corner, 129
+facing pairs of u_bank3 at the fast corner) and flat func setup at the
+slow corner (-8.2 ps at ``out_key[35]``). These stand in
+``signoff/pending``.
+
+Release runs (``signoff run signoff/LEVEL.toml --release --out
+build/signoff-release-LEVEL``) on the same layouts and the record of the
+runs above:
+
+.. code-block:: text
+
+   fru_context: PASS  record       17 of 17 items passed
+                SIGNOFF PASS fru_context: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   fru_bank:    PASS  record       17 of 17 items passed
+                SIGNOFF PASS fru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   hvar_fru:    FAIL  electrical   11 of 13 items passed
+                        fail slew/func/SS: 2 pins over; worst eco_pin_buffer47871/A 0.3241 ns (at most 0.32), u_context/result_key[11] 0.3241 ns (at most 0.32)
+                PASS  record       18 of 18 items passed
+                SIGNOFF FAIL hvar_fru (not signed off): 30 passed; failed: electrical; not applicable: frozen, antenna, rebuilt
+
+The top's release run fails on the slew that its whole run leaves open,
+since a release run admits no open item; every other check passed, and
+its figures equal the record.
+
+The first attempt at this release built e35074d (the RTL of 387f971) with
+``SIGNOFF_FLAGS="--release --record"``. Sign-off refused the two flags
+together ("CI and releases compare figures with the record; write it in a
+run of your own") after every layout and the project's checks had been
+made; the checks failed on the facing pairs and the top's hold share
+(trial T0). Its second call, with ``--record`` alone, was stopped in the
+partitions' runs once trial T3 had closed the hold share and most of the
+pairs.
