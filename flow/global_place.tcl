@@ -49,6 +49,47 @@ foreach band $bands {
   odb::dbBlockage_destroy $band
 }
 
+# Move each output port buffer next to its pin
+# The placer leaves a port buffer where its driver is, so that the wire to
+# the pin lies behind it, inside the partition's view: a context output
+# buffered 146 um from its pin gave the pin 261 ps of transition at the
+# least load, and the top's wire then broke the slew limit. The buffer
+# stands a row inside the core at the pin, and the repairs below size the
+# wire from its driver instead.
+if {[info exists output_buffers_at_pins] && $output_buffers_at_pins} {
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set y [expr {max([$core yMin] + $row_height, min($y, [$core yMax] - 2 * $row_height))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Global placement: $moved output buffers moved to their pins"
+}
+
 # Report and save
 estimate_parasitics -placement
 report_worst_slack -max

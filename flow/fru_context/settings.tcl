@@ -32,6 +32,10 @@ set place_density 0.55
 set sram_pin_band 3.0
 set sram_pin_density 50
 
+# Output port buffers stand at their pins, so that the wire to the top's
+# load is not inside the partition's view.
+set output_buffers_at_pins 1
+
 # Scan
 set scan_chains {clk {0 1 2 3}}
 set scan_column_width 3.0
