@@ -682,10 +682,21 @@ module fru_bank
   end
 
   // Return a credit while the queue has a place that no credit holds
+  // A place that the pool stage frees in this cycle counts at once. Its entry
+  // is free long before a command sent against the credit can arrive, and
+  // without it a far bank, whose commands hold their credit a cycle longer in
+  // the relay, would take only 8 commands in 9 cycles. Both sums come from
+  // registers, so the late take only selects between them.
   logic [INDEX_W:0] promised;
+  logic [INDEX_W:0] held;
+  logic             fits;
+  logic             fits_freed;
   logic             credit_send;
 
-  assign credit_send = occupied + promised < (INDEX_W + 1)'(QUEUE_ENTRIES) && promised < (INDEX_W + 1)'(CREDITS);
+  assign held = occupied + promised;
+  assign fits = held < (INDEX_W + 1)'(QUEUE_ENTRIES);
+  assign fits_freed = held <= (INDEX_W + 1)'(QUEUE_ENTRIES);
+  assign credit_send = (pool_taken ? fits_freed : fits) && promised < (INDEX_W + 1)'(CREDITS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
