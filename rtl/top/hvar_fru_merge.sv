@@ -149,6 +149,24 @@ module hvar_fru_merge import fru_pkg::*; (
   // further east each, so the grant to bank k > 1 is held k - 1 more cycles.
   // Every beat granted in one cycle then meets the slot of that cycle, which
   // no other grant can hold.
+  // A grant to bank k > 1 is held one cycle less when the slot of the cycle
+  // before is empty, and its beat takes that slot. Otherwise the extra cycle
+  // would hold a place of bank 3's output queue longer than one beat a cycle
+  // allows. A slot is empty when its cycle granted nothing or granted early
+  // itself, so the slots keep the order of the grants and no two beats meet.
+  logic slot_free_q;
+  logic early;
+
+  assign early = slot_free_q & (grant > WAY_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free_q <= 1'b0;
+    end else begin
+      slot_free_q <= ~grant_valid | early;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_grant
     localparam int DELAY = (b > 1) ? b : 1;
 
@@ -163,11 +181,19 @@ module hvar_fru_merge import fru_pkg::*; (
         end
       end
     end else begin : g_delayed
+      logic [DELAY-1:0] grant_next;
+
+      // Enter an early grant one flop further on
+      always_comb begin
+        grant_next = {grant_q[DELAY-2:0], granted[b] & ~slot_free_q};
+        grant_next[1] = grant_q[0] | (granted[b] & slot_free_q);
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           grant_q <= '0;
         end else begin
-          grant_q <= {grant_q[DELAY-2:0], granted[b]};
+          grant_q <= grant_next;
         end
       end
     end
