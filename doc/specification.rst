@@ -984,7 +984,11 @@ grant picks the first channel after the one granted last, in the order 0, 1,
 2, 3, that has a beat not yet granted, and sends a slot reserved for that
 channel into the chain. The slot moves east one stage a cycle and takes the
 channel's beat at that channel's stage, so each channel with data gets an
-equal share and the beats of a channel keep their order. With all four
+equal share and the beats of a channel keep their order. The stages of
+channels 2 and 3 lie one and two stages further east, so their grants are
+held that much longer. When the slot of the cycle before went out empty, such
+a grant is held one cycle less and its beat takes that slot, so that a far
+channel alone also sends a beat every cycle. With all four
 channels ready, each gets one beat in four.
 
 The egress FIFO at the east end holds 8 beats, the output register among
