@@ -176,7 +176,7 @@ $(call layout_stage,$(1),5_3_fill,fill,$(BUILD)/$(1)/5_2_detail_route.odb,5_3_fi
 # Clock ECO of the facing registers, where a level asks for it
 $(if $(filter $(1),$(FACING_CLOCK_LEVELS)),$(call layout_stage,$(1),5_3_facing,facing_clock,$(BUILD)/$(1)/5_3_fill.odb,5_3_facing.odb))
 $(BUILD)/$(1)/4_1_clock_tree.digest: $(PORT_CLOCKS_$(1))
-$(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl
+$(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl flow/routed_spef.tcl
 $(BUILD)/$(1)/5_3_facing.digest: $(PORT_CLOCKS_$(1))
 
 # Repair on the routed layout, where a level asks for it
@@ -220,12 +220,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstracts and equivalence
 # The abstracts come from the routed database. Each timing view is written
-# in a session of its own, with one corner loaded.
+# in a session of its own, with one corner loaded, on the routed wires as
+# sign-off extracts them.
 define partition_rules
 $(call layout_stage,$(1),7_1_abstract,abstract,$(BUILD)/$(1)/6_final.odb,$(1).lef)
 $(call layout_stage,$(1),7_2_view_slow,timing_view,$(BUILD)/$(1)/6_final.odb,$(1)_slow.lib)
 $(call layout_stage,$(1),7_3_view_typical,timing_view,$(BUILD)/$(1)/6_final.odb,$(1)_typical.lib)
 $(call layout_stage,$(1),7_4_view_fast,timing_view,$(BUILD)/$(1)/6_final.odb,$(1)_fast.lib)
+$(BUILD)/$(1)/7_2_view_slow.digest $(BUILD)/$(1)/7_3_view_typical.digest $(BUILD)/$(1)/7_4_view_fast.digest: flow/routed_rc.tcl flow/routed_spef.tcl
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: private export CLOCK_TREE_BUILT = 1
 $(BUILD)/$(1)/$(1)_slow.lib: private export CORNER = slow
 $(BUILD)/$(1)/$(1)_slow.lib: private export SDC_FILES = $(call sdc_func,$(1))

@@ -3,9 +3,9 @@
 source flow/load.tcl
 set corner $env(CORNER)
 
-# Extract the routed wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# Time the routed wires as sign-off extracts them
+source flow/routed_rc.tcl
+read_routed [extract_as_signoff]
 
 # Write one corner
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -265,10 +265,10 @@ foreach vt {L SL} {
 # u_context/result_key[11], which the flow had reported and left.
 set slew_repair_steps {eco_hold}
 
-# Cut resistances for the routed repairs, in ohms a cut
-# Sign-off's extraction gives the kit's cuts these resistances, and the
-# technology LEF none. Without them the routed repair timed the top's hold
-# at u_alerts.g_hold[2].held[1] at +16.3 ps, where sign-off found -1.1 ps on
+# Extraction for the routed repair and the final report
+# The layout tool's own extraction timed the top's hold at
+# u_alerts.g_hold[2].held[1] at +16.3 ps, where sign-off found -1.1 ps on
 # c9d7c58, the capture clock's gated subtree coming 24 ps later there; 14
-# ends missed hold by up to 1.1 ps.
-set extraction_cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+# ends missed hold by up to 1.1 ps. The routed stages take sign-off's
+# extraction instead.
+set routed_extraction signoff
