@@ -28,14 +28,22 @@ define run_check
 endef
 
 # Parasitics of each level's final layout
-# The clock and timing checks read them from a build folder; sign-off runs
-# bring their own. They are extracted again when the layout is newer, and
-# the layout itself is never rebuilt by a check.
-$(CHECK_INPUT)/%/6_final.spef: FORCE
-	@if [ ! -s $@ ] || [ $(CHECK_INPUT)/$*/6_final.odb -nt $@ ] || [ scripts/extract_spef.tcl -nt $@ ]; then \
-	  echo "checks: parasitics of $*"; mkdir -p $(CHECK_INPUT)/$*/logs; \
-	  LEVEL=$* CHECK_INPUT=$(CHECK_INPUT) CHECK_STAGE=6_final timeout $(CHECK_TIMEOUT) $(CHECK_TIMER) scripts/extract_spef.tcl \
-	    > $(CHECK_INPUT)/$*/logs/extract_spef.log 2>&1 || { tail -5 $(CHECK_INPUT)/$*/logs/extract_spef.log; rm -f $@; exit 1; }; fi
+# The clock and timing checks and the hand-off read them from a build
+# folder; sign-off runs bring their own. OpenROAD extracts the final DEF as
+# sign-off does (flow/routed_spef.tcl), because the layout tool's own
+# extraction timed a hold end of the top 17 ps better than sign-off. A
+# SPEF is extracted again when the layout or a partition's abstract is
+# newer, and the layout itself is never rebuilt by a check.
+%/6_final.spef: FORCE
+	@level=$(notdir $*); input=$(patsubst %/,%,$(dir $*)); \
+	blocks=$$(if [ $$level = hvar_fru ]; then for block in $(PARTITIONS); do echo $$input/$$block/$$block.lef; done; fi); \
+	stale=0; [ -s $@ ] || stale=1; \
+	for file in $*/6_final.def flow/routed_spef.tcl $$blocks; do [ $$file -nt $@ ] && stale=1; done; \
+	[ -s $*/6_final.def ] || { echo "checks: missing $*/6_final.def"; exit 1; }; \
+	if [ $$stale = 1 ]; then \
+	  echo "$$level: extraction of $*/6_final.def"; mkdir -p $*/logs; \
+	  SPEF_DEF=$*/6_final.def SPEF_OUT=$@ BLOCK_LEFS="$$blocks" timeout $(CHECK_TIMEOUT) openroad -no_splash -exit flow/routed_spef.tcl \
+	    > $*/logs/6_final_spef.log 2>&1 || { tail -5 $*/logs/6_final_spef.log; rm -f $@; exit 1; }; fi
 check_levels_hvar_fru := $(LEVELS)
 check_levels_fru_bank := fru_bank
 check_levels_fru_context := fru_context

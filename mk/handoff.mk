@@ -4,7 +4,9 @@
 # make handoff writes every view from the final databases of this build
 # into build/handoff and never rebuilds a layout: a digest of the final
 # files stands in for them, so that a view is written again only when its
-# level's layout, its constraints or its script changes.
+# level's layout, its constraints or its script changes. Every view and
+# resolved constraint file is timed on the final layout's parasitics as
+# sign-off extracts them (LEVEL/6_final.spef, made as for the checks).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_INPUT := $(BUILD)
 HANDOFF_SRAMS := 28
@@ -12,6 +14,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_CORNERS := slow fast
 
 handoff_final = $(HANDOFF_INPUT)/$(1)/6_final.$(2)
+handoff_rc = $(HANDOFF_INPUT)/$(1)/6_final.spef flow/routed_rc.tcl
 handoff_libs_slow = $(CELL_LIBS)
 handoff_libs_typical = $(TYPICAL_CELL_LIBS)
 handoff_libs_fast = $(FAST_CELL_LIBS)
@@ -28,7 +31,7 @@ handoff_files_gds := $(call handoff_final,hvar_fru,def) $(foreach block,$(PARTIT
 
 # Environment of a session on level $(1) at corner $(2)
 handoff_env = LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) BUILD_DIR=$(HANDOFF_INPUT)/$(1) STAGE_INPUT=$(call handoff_final,$(1),odb) \
-  THREADS=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 CELL_LIBS="$(handoff_libs_$(2))" \
+  ROUTED_SPEF=$(call handoff_final,$(1),spef) THREADS=$(CHECK_THREADS) CLOCK_TREE_BUILT=1 CELL_LIBS="$(handoff_libs_$(2))" \
   BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))"
 
 # Run script $(3) on level $(1) at corner $(2), logging to $(4)
@@ -39,17 +42,28 @@ define handoff_session
 	@grep '^handoff: wrote' $(HANDOFF)/logs/$(4).log
 endef
 
-# Timing views, parasitics, abstracts and netlists
+# Timing views, abstracts and netlists
 # Each corner is written in a session of its own, from the functional
 # constraints without input drivers. The top is timed on the partitions'
 # views of the same corner.
 define handoff_views
-$(HANDOFF)/lib/$(1)_$(2).lib $(if $(filter typical,$(2)),$(HANDOFF)/lef/$(1).lef $(HANDOFF)/verilog/$(1).v,$(HANDOFF)/spef/$(1)_$(2).spef) &: \
+$(HANDOFF)/lib/$(1)_$(2).lib $(if $(filter typical,$(2)),$(HANDOFF)/lef/$(1).lef $(HANDOFF)/verilog/$(1).v) &: \
   $(HANDOFF)/$(1).digest scripts/handoff_views.tcl flow/load.tcl $(wildcard flow/$(1)/*.tcl) $(call sdc_func,$(1)) \
-  $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
+  $(call handoff_rc,$(1)) $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
 	$$(call handoff_session,$(1),$(2),scripts/handoff_views.tcl,views_$(1)_$(2),SDC_FILES="$(call sdc_func,$(1))")
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(level),$(corner)))))
+
+# Parasitics
+# The kit has one set of extraction rules, so the slow and the fast SPEF of
+# a level are the same extraction.
+define handoff_spef
+$(HANDOFF)/spef/$(1)_$(2).spef: $(call handoff_final,$(1),spef)
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+	@echo "handoff: wrote $$@"
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
 # Constraints with the clock reference resolved, and their check
 # Each level, mode and sign-off corner is resolved in a session with the
@@ -57,11 +71,11 @@ $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call hand
 # from the resolved file alone; the port slacks must agree.
 define handoff_sdc
 $(HANDOFF)/sdc/$(1).$(2).$(3).sdc $(HANDOFF)/sdc/$(1).$(2).$(3).slacks $(HANDOFF)/sdc/$(1).$(2).$(3).references $(if $(filter func,$(2)),$(if $(filter-out hvar_fru,$(1)),$(HANDOFF)/sdc/$(1).budget.$(3).sdc)) &: \
-  $(HANDOFF)/$(1).digest scripts/resolve_sdc.tcl scripts/port_slacks.tcl flow/load.tcl $(wildcard flow/$(1)/*.tcl) \
+  $(HANDOFF)/$(1).digest scripts/resolve_sdc.tcl scripts/port_slacks.tcl flow/load.tcl $(wildcard flow/$(1)/*.tcl) $(call handoff_rc,$(1)) \
   constraints/$(1).drivers.sdc constraints/$(1).$(2).sdc $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(3))
 	@mkdir -p $(HANDOFF)/sdc
 	$$(call handoff_session,$(1),$(3),scripts/resolve_sdc.tcl,sdc_$(1)_$(2)_$(3),MODE=$(2) SDC_FILES="constraints/$(1).drivers.sdc constraints/$(1).$(2).sdc")
-$(HANDOFF)/sdc/$(1).$(2).$(3).check: $(HANDOFF)/sdc/$(1).$(2).$(3).sdc scripts/check_sdc.tcl
+$(HANDOFF)/sdc/$(1).$(2).$(3).check: $(HANDOFF)/sdc/$(1).$(2).$(3).sdc scripts/check_sdc.tcl $(call handoff_rc,$(1))
 	@echo "handoff: check of $(1).$(2).$(3).sdc"
 	@$(call handoff_env,$(1),$(3)) RESOLVED_SDC=$$< PORT_SLACKS=$(HANDOFF)/sdc/$(1).$(2).$(3).slacks \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_TIMER) scripts/check_sdc.tcl > $(HANDOFF)/logs/check_sdc_$(1)_$(2)_$(3).log 2>&1; status=$$$$?; \

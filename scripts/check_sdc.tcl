@@ -22,8 +22,8 @@ source scripts/port_slacks.tcl
 if {[llength [info commands at_mean_arrival]]} {
   fail "reading $resolved defined at_mean_arrival"
 }
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+source flow/routed_rc.tcl
+read_routed $env(ROUTED_SPEF)
 write_port_slacks $resolved.slacks
 
 # Compare each port's slack with sign-off's

@@ -5,9 +5,9 @@ set corner $env(CORNER)
 set out $env(HANDOFF)
 puts "handoff: $level at the $corner corner from $env(STAGE_INPUT)"
 
-# Extract the routed wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# Read the routed wires as sign-off extracts them
+source flow/routed_rc.tcl
+read_routed $env(ROUTED_SPEF)
 
 # Write the timing view
 # The constraints hold no input drivers, because a driver on the clock port
@@ -15,15 +15,6 @@ extract_parasitics -for_timing
 file mkdir $out/lib
 write_timing_model -library_name ${level}_$corner $out/lib/${level}_$corner.lib
 puts "handoff: wrote $out/lib/${level}_$corner.lib"
-
-# Write the parasitics at the sign-off corners
-# The kit has one set of extraction rules, so both corners get the same
-# wires; each is still written from its own session.
-if {$corner ne "typical"} {
-  file mkdir $out/spef
-  write_spef $out/spef/${level}_$corner.spef
-  puts "handoff: wrote $out/spef/${level}_$corner.spef"
-}
 
 # Write the abstract and the netlist, which hold no corner
 if {$corner eq "typical"} {

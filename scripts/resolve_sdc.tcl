@@ -9,9 +9,9 @@ file mkdir $out
 set name $out/$level.$mode.$corner
 puts "handoff: resolving the $mode constraints of $level at the $corner corner"
 
-# Extract the routed wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# Read the routed wires as sign-off extracts them
+source flow/routed_rc.tcl
+read_routed $env(ROUTED_SPEF)
 
 # Record the port slacks under the constraints as sign-off reads them
 write_port_slacks $name.slacks
