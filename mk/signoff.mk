@@ -3,8 +3,9 @@
 # Every layout is built first, then the partitions' whole runs go side by
 # side with the machine to themselves, because the bank's slow-corner
 # timing audits take about an hour on one core each and slow down badly on
-# a crowded machine. The top's run and the own checks follow, since the
-# top's check of the levels and its power read the partitions' runs.
+# a crowded machine. The top's run follows, since the top's check of the
+# levels and its power read the partitions' runs, and the own checks come
+# last, on the parasitics of every level's run.
 # SIGNOFF_FLAGS adds options to every whole run, for example --release
 # --record for a release.
 SIGNOFF_TIMEOUT ?= 18000
@@ -13,6 +14,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_fru_context := 6
 SIGNOFF_JOBS_fru_bank := 8
 SIGNOFF_JOBS_hvar_fru := 14
+SIGNOFF_RUNS := build/signoff/
 
 .PHONY: signoff signoff-layouts signoff-partitions signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # The verdicts end the target: it fails unless every level says PASS or OPEN
@@ -20,7 +22,8 @@ SIGNOFF_JOBS_hvar_fru := 14
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) signoff-partitions
-	$(MAKE) SIGNOFF_PARTITIONS_DONE=1 signoff-hvar_fru signoff-checks
+	$(MAKE) SIGNOFF_PARTITIONS_DONE=1 signoff-hvar_fru
+	$(MAKE) signoff-checks
 	@failed=0; for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -1 $(BUILD)/signoff-$$level.log 2>/dev/null); echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; done; \
@@ -41,15 +44,16 @@ define signoff_level
 signoff-$(1): $(signoff_inputs_$(1))
 	@echo "$(1): sign-off"
 	-timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1
-	-python3 scripts/signoff_times.py build/signoff/$(1) 8 > $(BUILD)/signoff-$(1).times
+	-python3 scripts/signoff_times.py $(SIGNOFF_RUNS)$(1) 8 > $(BUILD)/signoff-$(1).times
 	@tail -1 $(BUILD)/signoff-$(1).log
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The project's own checks on the final layouts of this build
-# They read the same netlists and layouts as the whole runs, and run beside
-# the top's run.
-# A failing check is read at the end, so that it does not stop the top's run.
+# The project's own checks on the whole runs of every level
+# They read each level's netlist, layout and parasitics from its run in
+# build/signoff, so they time the wires that sign-off extracted. A level
+# whose run left no parasitics fails its checks.
+# A failing check is read at the end, with the runs' verdicts.
 signoff-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) $(addprefix abstract-,$(PARTITIONS))
 	@rm -f $(BUILD)/checks.status
-	$(MAKE) checks; echo $$? > $(BUILD)/checks.status
+	$(MAKE) checks CHECK_SIGNOFF=$(SIGNOFF_RUNS); echo $$? > $(BUILD)/checks.status
