@@ -192,7 +192,8 @@ corner, behind the tree), and the top's trunks could not reach its banks
 within the plan's 15 ps: the top's global route then missed setup by
 263.6 ps on the command bus into ``u_bank3``. The 5 ps budget is therefore
 open. Hold across every boundary is judged by the flat check at the fast
-corner with the real clock arrivals (``make checks-timing``). A port flop's
+corner with the real clock arrivals and sign-off's parasitics (``make
+checks-timing``, which ``make signoff`` runs on the whole runs). A port flop's
 hold time at the fast corner is 10.4 ps.
 
 In shift mode a partition's ports take 4,000 ps outside, which is generous

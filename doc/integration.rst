@@ -337,8 +337,10 @@ Views
 folder. It never runs a layout step. A view is written again only when its level's
 final database, its constraints or its script have changed, and each file can
 also be made alone by its path, for example ``make
-build/handoff/lib/fru_bank_fast.lib``. Every Liberty, SPEF and SDC file comes
-from a session of its own with one corner loaded.
+build/handoff/lib/fru_bank_fast.lib``. Every Liberty and SDC file comes
+from a session of its own with one corner loaded, and each is timed on the
+level's parasitics as sign-off extracts them: OpenROAD extracts the final DEF
+with the cuts' resistances that sign-off gives them.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +425,8 @@ same corner. They leave out the top's exceptions that end on a clock (the
 bounds between ``clk`` and ``ring_clk``), so a port path that crosses between
 the two clocks is held tighter by the view than by sign-off. The netlists are the final netlists with the scan chains
 stitched, without fill and tap cells. The kit has one set of extraction rules,
-so the slow and the fast SPEF of a level are two extractions by the same
-rules. They differ in a few hundred lines, where the extraction numbers a
-net's nodes or rounds a value differently from one run to the next.
+so the slow and the fast SPEF of a level are the same file, the extraction
+on which the level's views and constraint files were timed.
 
 An SDC file holds the input drivers and one mode, as sign-off reads them,
 and needs nothing beyond the design and its libraries. Sign-off counts the
@@ -448,7 +449,8 @@ pins. The Partition budgets document gives those budgets with the flat slack
 of each port group.
 
 ``make handoff`` also runs the project's flat timing checks (func, shift and
-tester, both corners) and the clock reports of every level into ``build/handoff/checks``,
+tester, both corners) and the clock reports of every level, on the same
+parasitics, into ``build/handoff/checks``,
 and writes the port budgets and the comparison of the views with flat timing
 into ``build/handoff/reports``. It fails if a view is missing or a check fails,
 after every file has been written.

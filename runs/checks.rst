@@ -42,14 +42,19 @@ missing input, an unread report, a crash or a time-out fails the check.
 ``make checks-LEVEL`` runs those of one level. The checks read
 ``LEVEL/6_final.v``, ``LEVEL/6_final.def`` and ``LEVEL/6_final.spef`` (or
 ``6_final_slow.spef`` and ``6_final_fast.spef``) under ``build/``. Make
-extracts ``6_final.spef`` from ``6_final.odb`` with the kit's rules
-(``scripts/extract_spef.tcl``) when it is missing or older than the layout,
-and never rebuilds a layout. You can
-point them at another build folder with ``CHECK_INPUT=FOLDER`` and at
-another stage with ``CHECK_STAGE=3_place``. With ``CHECK_SIGNOFF=PREFIX``
-they take each level's netlist, layout and parasitics from its sign-off run
-in ``PREFIXLEVEL`` (``layout/final.v``, ``layout/final.def`` and
-``parasitics/SS.spef`` or ``FF.spef``). Reports go to
+has OpenROAD extract ``6_final.spef`` from ``6_final.def`` as sign-off
+extracts it, with the cuts' resistances that sign-off gives them
+(``flow/routed_spef.tcl``), when it is missing or older than the DEF, the
+script or, at the top, a partition's abstract. It never rebuilds a layout.
+The layout tool's own extraction is not used, because it timed a hold end of
+the top 17 ps better than sign-off, on a net of the clock tree's non-default
+rule. You can point the checks at another build folder with
+``CHECK_INPUT=FOLDER`` and at another stage with ``CHECK_STAGE=3_place``.
+With ``CHECK_SIGNOFF=PREFIX`` they take each level's netlist, layout and
+parasitics from its sign-off run in ``PREFIXLEVEL`` (``layout/final.v``,
+``layout/final.def`` and ``parasitics/SS.spef`` or ``FF.spef``), and a run
+without them fails. ``make signoff`` runs the checks this way on its own runs
+(``CHECK_SIGNOFF=build/signoff/``), after the top's run. Reports go to
 ``build/checks/LEVEL/``.
 
 How the checks judge
@@ -209,7 +214,8 @@ Seen to fail
 ------------
 
 Each check was run on a bad input and failed as follows. The copies were
-made under ``build/bad/`` from the placed databases.
+made under ``build/bad/`` from the placed databases, and for the last three
+rows from a routed context partition.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +259,17 @@ made under ``build/bad/`` from the placed databases.
        ``u_bank3`` 67.7, 29.2 and 53.3 ps after the top's mean; facing pairs
        over 20 ps at every boundary
    * - parasitics
-     - a build folder without the top's layout
-     - ``missing or empty file build/bad/hvar_fru/6_final.odb``
+     - the context partition's build folder without ``6_final.def``
+     - ``checks: missing build/fru_context/6_final.def``
    * - parasitics
-     - a top layout file holding text
-     - ``odb file build/bad/hvar_fru/6_final.odb is invalid: not an OpenROAD database file``
+     - a context DEF file holding text
+     - ``DEF parser returns an error!``, and no SPEF is left
+   * - clocks
+     - ``CHECK_SIGNOFF`` at a context run folder with the final netlist and
+       DEF but no parasitics
+     - ``missing or empty file
+       build/bad/signoff/fru_context/parasitics/SS.spef`` (and ``FF.spef``
+       at the fast corner)
 
 Development tree
 ----------------
