@@ -176,7 +176,7 @@ $(call layout_stage,$(1),5_3_fill,fill,$(BUILD)/$(1)/5_2_detail_route.odb,5_3_fi
 # Clock ECO of the facing registers, where a level asks for it
 $(if $(filter $(1),$(FACING_CLOCK_LEVELS)),$(call layout_stage,$(1),5_3_facing,facing_clock,$(BUILD)/$(1)/5_3_fill.odb,5_3_facing.odb))
 $(BUILD)/$(1)/4_1_clock_tree.digest: $(PORT_CLOCKS_$(1))
-$(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl flow/routed_spef.tcl
+$(BUILD)/$(1)/5_3_facing.digest $(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl flow/routed_spef.tcl
 $(BUILD)/$(1)/5_3_facing.digest: $(PORT_CLOCKS_$(1))
 
 # Repair on the routed layout, where a level asks for it

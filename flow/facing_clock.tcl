@@ -7,8 +7,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set corners {slow fast}
 
 # Extract the routed wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# The arrivals that the moves balance are read on the wires that the level's
+# routed stages time, sign-off's extraction at the top.
+source flow/routed_rc.tcl
+extract_routed
 
 # Late clock arrival at a pin, in ps
 proc late_arrival {pin scene} {
@@ -553,7 +555,7 @@ for {set round 1} {$round <= $facing_clock_rounds} {incr round} {
   if {$violations > 0} {
     error "the facing clock ECO leaves $violations routing violations; see $reports/5_3_facing_drc.rpt"
   }
-  extract_parasitics -for_timing
+  extract_routed
   set differences [facing_differences]
 }
 
