@@ -100,8 +100,8 @@ a reset takes effect only on a running clock. Hold ``rst_n`` low for at least
 and release each at any time. At
 power-up the two resets must overlap, with both clocks running, because the
 handshake flops between the domains are reset only while both domains are in
-reset. The reset section of the Interfaces document gives the exact minimum
-length of each reset and of the overlap. Afterwards either reset may be
+reset. The specification gives the minimum length of each reset and of the
+overlap (Resets, Reset length). Afterwards either reset may be
 applied alone, in mid-traffic. The specification gives what each does and
 the first cycle in which each ready and credit may rise.
 

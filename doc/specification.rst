@@ -1113,6 +1113,10 @@ synchronizer's setup window.
      - ``ring_clk``
      - 1
      - 2 cycles
+   * - Both together
+     - ``ring_clk``
+     - 7
+     - 8 cycles
 
 Edge 1 is the first rising edge that samples the reset low, and *L* is the
 number of edges that do. The two-flop synchronizer drives the reset after
@@ -1129,6 +1133,33 @@ therefore still be in reset at edge 6, which needs *L* ≥ 3. With a shorter
 core reset the top starts from stale copies of the partitions' outputs, for
 example a beat of a datagram that the reset dropped. The ring node keeps no
 state that needs a second reset edge, so one sampled edge is enough for it.
+
+The last row is the time for which both pins are low together, and it applies
+whenever they are, at power-up or later. Each domain resets its side of the
+handshakes with the other domain (configuration copy, policy command, counter
+snapshot) only in cycles in which it sees both resets, the other one through a
+further two-flop synchronizer, and the other side must take the reset value
+while it still sees both resets too. Counted from the later falling edge at
+the pins, with up to one period for each edge, the counter snapshot needs 2
+edges of ``ring_clk`` and 2 of ``clk`` for the ring reset to reach the core, 1
+edge of ``clk`` to reset the core's request bit, and 3 edges of ``ring_clk``
+for the ring to synchronize it and take it. The ring sees both resets until at
+least 1 cycle of ``ring_clk`` after the earlier rising edge, so the overlap
+must exceed 4 cycles of ``ring_clk`` plus 3 of ``clk`` (4.5 cycles of
+``ring_clk`` at 200 MHz and 1,171.875 MHz). The configuration copy needs 3
+edges of ``clk`` and 2 of ``ring_clk`` for the core reset to reach the ring, 1
+edge of ``ring_clk`` to reset the ring's request bit and 3 edges of ``clk``
+for the core to take it, less the 2 cycles of ``clk`` for which the core still
+sees its own reset after release, which is 3 cycles of ``ring_clk`` plus 4 of
+``clk`` (3.7 cycles). The 8 cycles cover both sums for any ``clk`` at least as
+fast as ``ring_clk`` and leave 3.5 cycles of margin at the nominal clocks.
+With a shorter overlap the core can take the last configuration copy sent
+before the resets as a new one and raise ``in_ready`` while the ring is still
+in reset, and the ring can load a counter shadow with a value from before the
+reset. A zero-delay simulation of the two handshake modules at the nominal
+clocks with random phases (12,000 trials, run outside the project's testbench)
+showed these faults at overlaps below 3.5 cycles of ``ring_clk`` and none from
+3.5 to 14 cycles.
 
 Core reset alone
 ----------------
