@@ -188,6 +188,12 @@ the specification's slow path. ``out_evasion`` is 0 on every beat but the
 last. The beats of one datagram or slow fragment leave contiguously on their
 channel, in order. Beats of different channels interleave.
 
+The datagrams and slow fragments of one context leave in order. Those of
+different contexts of one bank leave in the order in which the bank's
+coverage stage takes the command that starts each of them (for a datagram,
+the beat that completes it), which differs from the order of the result
+stream when a command waits for its row (specification, Bank).
+
 Alerts
 ------
 
@@ -696,7 +702,7 @@ is free and lists every outcome that you must accept.
    * - Egress
      - Beats of four channels
      - Round robin, one beat a cycle. The order between channels is free,
-       the order within a channel is fixed.
+       the order within a channel is that given under Egress.
    * - Events to the context partition
      - Reports of four banks
      - One a cycle. The order between banks is free.

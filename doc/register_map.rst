@@ -171,7 +171,8 @@ Registers
      - ``VERDICT_LATENCY_MAX``
      - RO
      - 0
-     - [3:0] worst verdict latency of all banks in cycles from B0.
+     - [3:0] worst verdict latency of all banks in cycles from B0, over the
+       beats that were not parked.
    * - 0x0041 to 0x0044
      - ``BANK_FREE0`` to ``BANK_FREE3``
      - RO
@@ -266,7 +267,8 @@ Counters
      - Counts
    * - 0
      - 0x0020
-     - Ingress beats taken, discarded ones included.
+     - Ingress beats, each counted when it leaves the input register,
+       discarded ones included.
    * - 1
      - 0x0022
      - Egress beats delivered.

@@ -295,7 +295,8 @@ Allocation
 On a miss the partition allocates a free way of the set. It takes a way whose
 bank has at least ``ROOM_LOW`` free pages if there is one, and searches from
 the way after the one it allocated last, to spread new datagrams over the
-banks. The policy is the destination's entry as read in C1, and it is kept
+banks. There is one pointer for the whole partition, at way 0 after a core
+reset. The policy is the destination's entry as read in C1, and it is kept
 with the context, so a change of the table applies to datagrams allocated
 after it.
 
@@ -303,7 +304,8 @@ A fragment whose end is beyond 2,048 bytes is oversize. It makes a new
 context slow from allocation and an existing normal context slow, and raises
 ``ALERT_OVERSIZE`` on the fragment that made the context slow. A destination
 marked slow path only makes every context slow from allocation, without an
-alert.
+alert. An oversize fragment that allocates a context raises
+``ALERT_OVERSIZE`` also for a slow-path-only destination.
 
 When the set has no free way and no way matches, the set is full. The
 fragment passes at once, in lookup order, through the bank of the oldest way
@@ -356,7 +358,8 @@ A way moves through these states in the context partition:
      - A lookup allocates it (``result_new``).
    * - Normal or slow
      - Allocation. The generation bit of the way is inverted. A normal way
-       turns slow on an oversize fragment.
+       turns slow on an oversize fragment. A core reset clears every
+       generation bit, so the first context of a way has generation 1.
      - The ager decides a timeout release, a full set chooses the way, or the
        bank reports the context released after completion.
    * - Releasing
@@ -410,6 +413,8 @@ Slow path
 A context is normal or slow. It is slow when the lookup says so
 (``result_slow``), when the bank runs out of free pages for it
 (``ALERT_NO_ROOM``, raised by the bank once a context), and after a release.
+A beat that needs more new pages than are free finds no room, and none of it
+is stored.
 When a context turns slow, the bank flushes the granules that it stored as
 slow fragments, one a covered run, frees the pages and passes every later beat of the context
 through slow. A ``RESULT_PASS`` beat goes straight to the
@@ -1010,7 +1015,9 @@ and the alert that a result carries (oversize, timeout, set full), with the
 fields of the command. A beat or pass command raises its alert on the first
 beat of its fragment, and a release unless the bank absorbs it, so a set-full
 eviction gives two records, one from the pass and one from the release. The
-ingress raises cut alerts.
+set-full record of a pass names the oldest way of the set, whose bank the
+fragment passes through, with generation 0 and the policy of the fragment's
+destination. The ingress raises cut alerts.
 
 .. list-table::
    :header-rows: 1
@@ -1029,6 +1036,7 @@ ingress raises cut alerts.
      - Policy, 0 for a cut.
    * - [47:32]
      - Byte offset of the fragment, or of the beat's first byte for evasion.
+       Undefined in the record of a release.
    * - [31:0]
      - ``key[31:0]``.
 
