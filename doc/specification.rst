@@ -295,7 +295,8 @@ Allocation
 On a miss the partition allocates a free way of the set. It takes a way whose
 bank has at least ``ROOM_LOW`` free pages if there is one, and searches from
 the way after the one it allocated last, to spread new datagrams over the
-banks. The policy is the destination's entry as read in C1, and it is kept
+banks. There is one pointer for the whole partition, at way 0 after a core
+reset. The policy is the destination's entry as read in C1, and it is kept
 with the context, so a change of the table applies to datagrams allocated
 after it.
 
@@ -303,7 +304,8 @@ A fragment whose end is beyond 2,048 bytes is oversize. It makes a new
 context slow from allocation and an existing normal context slow, and raises
 ``ALERT_OVERSIZE`` on the fragment that made the context slow. A destination
 marked slow path only makes every context slow from allocation, without an
-alert.
+alert. An oversize fragment that allocates a context raises
+``ALERT_OVERSIZE`` also for a slow-path-only destination.
 
 When the set has no free way and no way matches, the set is full. The
 fragment passes at once, in lookup order, through the bank of the oldest way
@@ -356,7 +358,8 @@ A way moves through these states in the context partition:
      - A lookup allocates it (``result_new``).
    * - Normal or slow
      - Allocation. The generation bit of the way is inverted. A normal way
-       turns slow on an oversize fragment.
+       turns slow on an oversize fragment. A core reset clears every
+       generation bit, so the first context of a way has generation 1.
      - The ager decides a timeout release, a full set chooses the way, or the
        bank reports the context released after completion.
    * - Releasing
@@ -410,6 +413,8 @@ Slow path
 A context is normal or slow. It is slow when the lookup says so
 (``result_slow``), when the bank runs out of free pages for it
 (``ALERT_NO_ROOM``, raised by the bank once a context), and after a release.
+A beat that needs more new pages than are free finds no room, and none of it
+is stored.
 When a context turns slow, the bank flushes the granules that it stored as
 slow fragments, one a covered run, frees the pages and passes every later beat of the context
 through slow. A ``RESULT_PASS`` beat goes straight to the
@@ -1014,7 +1019,9 @@ and the alert that a result carries (oversize, timeout, set full), with the
 fields of the command. A beat or pass command raises its alert on the first
 beat of its fragment, and a release unless the bank absorbs it, so a set-full
 eviction gives two records, one from the pass and one from the release. The
-ingress raises cut alerts.
+set-full record of a pass names the oldest way of the set, whose bank the
+fragment passes through, with generation 0 and the policy of the fragment's
+destination. The ingress raises cut alerts.
 
 .. list-table::
    :header-rows: 1
@@ -1033,6 +1040,7 @@ ingress raises cut alerts.
      - Policy, 0 for a cut.
    * - [47:32]
      - Byte offset of the fragment, or of the beat's first byte for evasion.
+       Undefined in the record of a release.
    * - [31:0]
      - ``key[31:0]``.
 
@@ -1117,6 +1125,10 @@ synchronizer's setup window.
      - ``ring_clk``
      - 1
      - 2 cycles
+   * - Both together
+     - ``ring_clk``
+     - 7
+     - 8 cycles
 
 Edge 1 is the first rising edge that samples the reset low, and *L* is the
 number of edges that do. The two-flop synchronizer drives the reset after
@@ -1133,6 +1145,33 @@ therefore still be in reset at edge 6, which needs *L* ≥ 3. With a shorter
 core reset the top starts from stale copies of the partitions' outputs, for
 example a beat of a datagram that the reset dropped. The ring node keeps no
 state that needs a second reset edge, so one sampled edge is enough for it.
+
+The last row is the time for which both pins are low together, and it applies
+whenever they are, at power-up or later. Each domain resets its side of the
+handshakes with the other domain (configuration copy, policy command, counter
+snapshot) only in cycles in which it sees both resets, the other one through a
+further two-flop synchronizer, and the other side must take the reset value
+while it still sees both resets too. Counted from the later falling edge at
+the pins, with up to one period for each edge, the counter snapshot needs 2
+edges of ``ring_clk`` and 2 of ``clk`` for the ring reset to reach the core, 1
+edge of ``clk`` to reset the core's request bit, and 3 edges of ``ring_clk``
+for the ring to synchronize it and take it. The ring sees both resets until at
+least 1 cycle of ``ring_clk`` after the earlier rising edge, so the overlap
+must exceed 4 cycles of ``ring_clk`` plus 3 of ``clk`` (4.5 cycles of
+``ring_clk`` at 200 MHz and 1,171.875 MHz). The configuration copy needs 3
+edges of ``clk`` and 2 of ``ring_clk`` for the core reset to reach the ring, 1
+edge of ``ring_clk`` to reset the ring's request bit and 3 edges of ``clk``
+for the core to take it, less the 2 cycles of ``clk`` for which the core still
+sees its own reset after release, which is 3 cycles of ``ring_clk`` plus 4 of
+``clk`` (3.7 cycles). The 8 cycles cover both sums for any ``clk`` at least as
+fast as ``ring_clk`` and leave 3.5 cycles of margin at the nominal clocks.
+With a shorter overlap the core can take the last configuration copy sent
+before the resets as a new one and raise ``in_ready`` while the ring is still
+in reset, and the ring can load a counter shadow with a value from before the
+reset. A zero-delay simulation of the two handshake modules at the nominal
+clocks with random phases (12,000 trials, run outside the project's testbench)
+showed these faults at overlaps below 3.5 cycles of ``ring_clk`` and none from
+3.5 to 14 cycles.
 
 Core reset alone
 ----------------
