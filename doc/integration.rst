@@ -100,9 +100,11 @@ a reset takes effect only on a running clock. Hold ``rst_n`` low for at least
 and release each at any time. At
 power-up the two resets must overlap, with both clocks running, because the
 handshake flops between the domains are reset only while both domains are in
-reset. The specification gives the minimum length of each reset and of the
-overlap (Resets, Reset length). Afterwards either reset may be
-applied alone, in mid-traffic. The specification gives what each does and
+reset. Whenever both are low together, at power-up or later, they must stay
+low together for at least 12 cycles of ``ring_clk``. The specification gives
+the minimum length of each reset and of the overlap, with its derivation
+(Resets, Reset length). Afterwards either reset may be applied alone, in
+mid-traffic. The specification gives what each does and
 the first cycle in which each ready and credit may rise.
 
 After a core reset the ingress stays closed until the core has received a

@@ -1127,8 +1127,8 @@ synchronizer's setup window.
      - 2 cycles
    * - Both together
      - ``ring_clk``
-     - 7
-     - 8 cycles
+     - 11
+     - 12 cycles
 
 Edge 1 is the first rising edge that samples the reset low, and *L* is the
 number of edges that do. The two-flop synchronizer drives the reset after
@@ -1163,15 +1163,12 @@ edges of ``clk`` and 2 of ``ring_clk`` for the core reset to reach the ring, 1
 edge of ``ring_clk`` to reset the ring's request bit and 3 edges of ``clk``
 for the core to take it, less the 2 cycles of ``clk`` for which the core still
 sees its own reset after release, which is 3 cycles of ``ring_clk`` plus 4 of
-``clk`` (3.7 cycles). The 8 cycles cover both sums for any ``clk`` at least as
-fast as ``ring_clk`` and leave 3.5 cycles of margin at the nominal clocks.
-With a shorter overlap the core can take the last configuration copy sent
-before the resets as a new one and raise ``in_ready`` while the ring is still
-in reset, and the ring can load a counter shadow with a value from before the
-reset. A zero-delay simulation of the two handshake modules at the nominal
-clocks with random phases (12,000 trials, run outside the project's testbench)
-showed these faults at overlaps below 3.5 cycles of ``ring_clk`` and none from
-3.5 to 14 cycles.
+``clk`` (3.7 cycles). Both sums are at most 7 cycles of ``ring_clk`` for any
+``clk`` at least as fast as ``ring_clk``, and the 12 cycles leave 5 cycles of
+margin over that. With a shorter overlap the core can take the last
+configuration copy sent before the resets as a new one and raise ``in_ready``
+while the ring is still in reset, and the ring can load a counter shadow with
+a value from before the reset.
 
 Core reset alone
 ----------------
