@@ -232,6 +232,7 @@ module fru_context
   logic [WAY_W-1:0]     update_way;
   logic [1:0]           update_state;
   logic                 allocate;
+  logic                 learn_total;
 
   fru_context_way_table u_way_table (
     .clk(clk),
@@ -456,6 +457,7 @@ module fru_context
   logic [4*128-1:0]  decide_data;
   logic [BANKS-1:0]  decide_match;
   logic [BANKS-1:0]  decide_expired;
+  logic [BANKS-1:0]  decide_conflict;
   logic [4:0]        decide_policy;
 
   fru_context_compare u_compare (
@@ -486,6 +488,7 @@ module fru_context
     .patch_half(write_half),
     .patch_data(write_data),
     .patch_allocate(allocate),
+    .patch_total(learn_total),
     .patch_way(write_way),
     .decide_valid(decide_valid),
     .decide_lookup(decide_lookup),
@@ -500,6 +503,7 @@ module fru_context
     .decide_data(decide_data),
     .decide_match(decide_match),
     .decide_expired(decide_expired),
+    .decide_conflict(decide_conflict),
     .decide_policy(decide_policy)
   );
 
@@ -521,6 +525,7 @@ module fru_context
     .decide_data(decide_data),
     .decide_match(decide_match),
     .decide_expired(decide_expired),
+    .decide_conflict(decide_conflict),
     .decide_policy(decide_policy),
     .way_state(way_state),
     .way_generation(way_generation),
@@ -533,6 +538,7 @@ module fru_context
     .update_way(update_way),
     .update_state(update_state),
     .allocate(allocate),
+    .learn_total(learn_total),
     .write_valid(write_valid),
     .write_way(write_way),
     .write_half(write_half),

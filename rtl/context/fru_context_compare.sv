@@ -30,6 +30,7 @@ module fru_context_compare
   input  logic                 patch_half,
   input  logic [255:0]         patch_data,
   input  logic                 patch_allocate,
+  input  logic                 patch_total,
   input  logic [WAY_W-1:0]     patch_way,
   output logic                 decide_valid,
   output logic                 decide_lookup,
@@ -44,11 +45,14 @@ module fru_context_compare
   output logic [4*128-1:0]     decide_data,
   output logic [BANKS-1:0]     decide_match,
   output logic [BANKS-1:0]     decide_expired,
+  output logic [BANKS-1:0]     decide_conflict,
   output logic [4:0]           decide_policy
 );
 
   localparam int STORED_KEY_W = KEY_W - SET_W;
-  localparam int STAMP_LSB = STORED_KEY_W + 12 + 1;
+  localparam int TOTAL_LSB = STORED_KEY_W;
+  localparam int KNOWN_BIT = TOTAL_LSB + 12;
+  localparam int STAMP_LSB = KNOWN_BIT + 1;
 
   // Read stage
   logic                  read_release;
@@ -58,6 +62,7 @@ module fru_context_compare
   logic [OFFSET_W-1:0]   read_offset;
   logic [LENGTH_W-1:0]   read_length;
   logic                  read_more;
+  logic [11:0]           read_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -91,20 +96,34 @@ module fru_context_compare
     read_offset <= head_offset;
     read_length <= head_length;
     read_more <= head_more;
+    read_last <= {head_offset[8:0], 3'b000} + head_length[11:0] - 12'd1;
   end
 
   // Derive the fragment end and the total length
-  // The total length is summed in twelve bits beside the full end, so that
-  // it does not wait for the oversize compare.
+  // The last byte is summed in twelve bits a stage earlier, so that the
+  // total compares below start from a register.
   logic [16:0] end_byte;
   logic        read_oversize;
   logic        read_total_valid;
-  logic [11:0] read_total;
 
   assign end_byte = {1'b0, read_offset, 3'b000} + {1'b0, read_length};
   assign read_oversize = end_byte > 17'd2048;
   assign read_total_valid = !read_more && !read_oversize && end_byte != 17'd0;
-  assign read_total = {read_offset[8:0], 3'b000} + read_length[11:0] - 12'd1;
+
+  // Compare the fragment's end with each way's known total
+  // A last fragment must end at the total and any other must end within it.
+  // An oversize fragment turns slow anyway, so twelve bits are enough.
+  logic [BANKS-1:0] read_conflict;
+
+  always_comb begin
+    for (int way = 0; way < BANKS; way++) begin
+      logic [11:0] total;
+      logic        known;
+      total = merged_data[way / 2][(way % 2) * 128 + TOTAL_LSB +: 12];
+      known = merged_data[way / 2][(way % 2) * 128 + KNOWN_BIT];
+      read_conflict[way] = known && (read_more ? read_last > total : read_last != total);
+    end
+  end
 
   // Compare the stored keys
   // Keys in one set share their fold, so the six low bits need no compare.
@@ -140,8 +159,13 @@ module fru_context_compare
   logic [1:0][255:0] next_data;
   logic [BANKS-1:0]  next_match;
   logic [BANKS-1:0]  next_expired;
+  logic [BANKS-1:0]  next_conflict;
+  logic              fresh_conflict;
 
   assign patch_set = decide_set == read_set;
+
+  // Compare with the total that the decision gives its way
+  assign fresh_conflict = decide_total_valid && (read_more ? read_last > decide_total : read_last != decide_total);
 
   always_comb begin
     for (int half = 0; half < 2; half++)
@@ -151,6 +175,7 @@ module fru_context_compare
       patched = patch_set && patch_way == WAY_W'(way);
       next_match[way] = (patch_allocate && patched) ? same_key : read_match[way];
       next_expired[way] = !(patch_write && patched) && read_expired[way];
+      next_conflict[way] = (patch_total && patched) ? fresh_conflict : read_conflict[way];
     end
   end
 
@@ -211,7 +236,8 @@ module fru_context_compare
     decide_key <= read_key;
     decide_oversize <= read_oversize;
     decide_total_valid <= read_total_valid;
-    decide_total <= read_total;
+    decide_total <= read_last;
+    decide_conflict <= next_conflict;
     decide_policy <= policy_rdata[read_key[24]];
   end
 

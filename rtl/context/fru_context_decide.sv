@@ -19,6 +19,7 @@ module fru_context_decide
   input  logic [4*128-1:0]       decide_data,
   input  logic [BANKS-1:0]       decide_match,
   input  logic [BANKS-1:0]       decide_expired,
+  input  logic [BANKS-1:0]       decide_conflict,
   input  logic [4:0]             decide_policy,
   input  logic [2*BANKS-1:0]     way_state,
   input  logic [BANKS-1:0]       way_generation,
@@ -31,6 +32,7 @@ module fru_context_decide
   output logic [WAY_W-1:0]       update_way,
   output logic [1:0]             update_state,
   output logic                   allocate,
+  output logic                   learn_total,
   output logic                   write_valid,
   output logic [WAY_W-1:0]       write_way,
   output logic                   write_half,
@@ -201,11 +203,13 @@ module fru_context_decide
   // Build the entry for a hit
   // A hit refreshes the stamp once per tick and learns the total length from
   // the last fragment. A way being released only learns the total length,
-  // which its later slow fragments still report.
+  // which its later slow fragments still report. A fragment whose end
+  // conflicts with the known total turns the way slow like an oversize one.
   logic [127:0] hit_entry;
   logic [1:0]   hit_state;
   logic         learn;
   logic         hit_write;
+  logic         hit_conflict;
   logic         turn_slow;
   logic [127:0] refreshed_entry;
 
@@ -213,7 +217,8 @@ module fru_context_decide
   assign hit_state = state[hit_way];
   assign learn = decide_total_valid && !hit_entry[KNOWN_BIT];
   assign hit_write = learn || (hit_state != WAY_RELEASING && hit_entry[STAMP_LSB +: 16] != now);
-  assign turn_slow = hit_state == WAY_NORMAL && decide_oversize;
+  assign hit_conflict = (hit & decide_conflict) != '0;
+  assign turn_slow = hit_state == WAY_NORMAL && (decide_oversize || hit_conflict);
 
   always_comb begin
     refreshed_entry = hit_entry;
@@ -268,6 +273,9 @@ module fru_context_decide
 
   assign allocate = case_allocate;
 
+  // Tell the compare stage which way takes this lookup's total
+  assign learn_total = case_allocate || (case_hit && learn);
+
   assign release_push = case_evict;
 
   // Give back the credit of a scan or release that sends nothing
@@ -314,7 +322,7 @@ module fru_context_decide
       next_kind = RESULT_FRAGMENT;
       next_way = hit_way;
       next_generation = way_generation[hit_way];
-      next_slow = hit_state != WAY_NORMAL || decide_oversize;
+      next_slow = hit_state != WAY_NORMAL || decide_oversize || hit_conflict;
       next_policy = stored_policy[hit_way];
       next_known = hit_entry[KNOWN_BIT] || decide_total_valid;
       next_total = hit_entry[KNOWN_BIT] ? stored_total[hit_way] : fragment_total;
