@@ -213,7 +213,9 @@ module fru_bank
   end
 
   // The fragment's last granule and the slot of the beat's last granule are
-  // formed as the command enters the queue, ahead of the stages that read them
+  // formed as the command enters the queue, ahead of the stages that read them.
+  // A passed beat leaves with more set unless its fragment ends at the known
+  // total, whatever flag a conflicting last fragment brought.
   control_t         arriving;
   logic [16:0]      arriving_end_byte;
   logic [2:0]       arriving_rotation;
@@ -242,7 +244,7 @@ module fru_bank
       policy: cmd_policy_q,
       frag_offset: cmd_frag_offset_q,
       frag_length: cmd_frag_length_q,
-      more: cmd_more_q,
+      more: cmd_more_q || (cmd_total_known_q && arriving_end_byte != 17'(cmd_total_length_q) + 17'd1),
       total_known: cmd_total_known_q,
       total_length: cmd_total_length_q,
       beat_granule: cmd_beat_granule_q,
