@@ -168,12 +168,33 @@ module hvar_fru_ingress import fru_pkg::*; #(
   assign frag_length = front_sop ? front_length : length_q;
   assign frag_more = front_sop ? front_more : more_q;
 
+  // Clear the bytes of the last beat past the fragment's end
+  // The bank stores and compares whole granules, so the bus bytes after a
+  // fragment that ends inside a granule would otherwise reach the pool. The
+  // last beat is found from the length itself, which keeps the granule sum
+  // off the data path.
+  logic              last_beat;
+  logic [5:0]        tail_bytes;
+  logic [DATA_W-1:0] fragment_data;
+
+  assign last_beat = front_sop ? (front_length <= 16'd64) : (remaining_q <= 14'd8);
+  assign tail_bytes = frag_length[5:0];
+
+  always_comb begin
+    for (int b = 0; b < DATA_W / 8; b++) begin
+      if (last_beat && tail_bytes != 6'd0 && 6'(b) >= tail_bytes)
+        fragment_data[8 * b +: 8] = 8'h00;
+      else
+        fragment_data[8 * b +: 8] = front_data[8 * b +: 8];
+    end
+  end
+
   // Rotate the beat by the fragment's start granule mod 8
   logic [DATA_W-1:0] rotate_1;
   logic [DATA_W-1:0] rotate_2;
   logic [DATA_W-1:0] aligned;
 
-  assign rotate_1 = rotate[0] ? {front_data[447:0], front_data[511:448]} : front_data;
+  assign rotate_1 = rotate[0] ? {fragment_data[447:0], fragment_data[511:448]} : fragment_data;
   assign rotate_2 = rotate[1] ? {rotate_1[383:0], rotate_1[511:384]} : rotate_1;
   assign aligned = rotate[2] ? {rotate_2[255:0], rotate_2[511:256]} : rotate_2;
 
