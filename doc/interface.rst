@@ -400,7 +400,8 @@ A pulse is high for one cycle. A credit pulse returns one entry to the sender.
    * - ``stat_oversize``
      - out
      - 1
-     - Pulse a fragment that made its context slow by length.
+     - Pulse a fragment that made its context slow by its end, oversize or in
+       conflict with the known total.
 
 Result stream
 -------------

@@ -298,7 +298,8 @@ Counters
        or dropped ones included).
    * - 10
      - 0x0034
-     - Fragments that made their context slow by length.
+     - Fragments that made their context slow by their end, oversize or in
+       conflict with the known total.
    * - 11
      - 0x0036
      - Stale commands.

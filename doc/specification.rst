@@ -52,8 +52,28 @@ header), its length in bytes (``in_length``) and its more-fragments flag
 offset and its end granule *e* is the granule of its last byte. Every fragment
 but the last has a length that is a multiple of 8, so only a last fragment can
 end inside a granule. The total length of a datagram becomes known from its
-first last fragment (``in_more`` = 0) and is offset × 8 + length. The unit does
-not check a fragment against this rule or against the known total length.
+first last fragment (``in_more`` = 0) and is offset × 8 + length. Once it is
+known, a last fragment must end at it and every other fragment within it. A
+fragment that breaks this rule conflicts with the total and turns its context
+slow with ``ALERT_OVERSIZE`` (see Allocation).
+
+The context compares each fragment's end with the total that it holds when
+the fragment is looked up. It keeps no record of where the stored fragments
+end, so a last fragment that arrives after stored fragments that reach past
+its end is taken as the total. That total stands, and the stored bytes past
+it are dropped without an alert, by the readout or by a flush of the run that
+crosses it.
+
+The ingress sets the bytes of a fragment's last beat past the fragment's end
+to zero, so bus bytes never reach the pools. A fragment that ends inside a
+granule stores that granule whole, with zeros past its end, and the bank
+compares only the arriving fragment's own bytes. Where a last fragment ends
+inside a granule, the zeros lie past the total length and never leave the
+unit, because a readout and a flush end at the total length. The unit does
+not check that only a last fragment ends inside a granule. Where another
+fragment does, its zeros are datagram bytes for the unit: a later copy of
+those bytes is compared with them, and they leave in the datagram unless a
+later copy is kept.
 
 Beat *k* of a fragment holds fragment bytes 64\ *k* to 64\ *k* + 63 and covers
 datagram granules *s* + 8\ *k* to *s* + 8\ *k* + 7 (fewer in the last beat).
@@ -241,9 +261,10 @@ partition's pins. Lookups that cannot issue wait in a queue of
        context RAMs and the destination's entry of the policy table.
    * - C2
      - Take the RAM words, with any newer word from the write buffer over
-       them, and compare the stored keys of the four ways. Take over the word
-       and key of a decision made on the same set in this cycle. Check
-       whether the set may be full.
+       them, and compare the stored keys of the four ways and the fragment's
+       end with their known totals. Take over the word, key and total of a
+       decision made on the same set in this cycle. Check whether the set may
+       be full.
    * - C3
      - Decide hit, allocation or pass for a lookup, the release of a queued
        set-full eviction, or a timeout release for an ager read. Update the
@@ -301,9 +322,12 @@ after it.
 
 A fragment whose end is beyond 2,048 bytes is oversize. It makes a new
 context slow from allocation and an existing normal context slow, and raises
-``ALERT_OVERSIZE`` on the fragment that made the context slow. A destination
-marked slow path only makes every context slow from allocation, without an
-alert.
+``ALERT_OVERSIZE`` on the fragment that made the context slow. A fragment
+whose end conflicts with the context's known total (Units and encodings) does
+the same on a hit: a normal context turns slow with ``ALERT_OVERSIZE``, and
+the total stays as it was. The bank flushes the stored granules, and the
+fragment and every later one pass slow. A destination marked slow path only
+makes every context slow from allocation, without an alert.
 
 When the set has no free way and no way matches, the set is full. The
 fragment passes at once, in lookup order, through the bank of the oldest way
@@ -356,7 +380,8 @@ A way moves through these states in the context partition:
      - A lookup allocates it (``result_new``).
    * - Normal or slow
      - Allocation. The generation bit of the way is inverted. A normal way
-       turns slow on an oversize fragment.
+       turns slow on an oversize fragment or one that conflicts with its
+       total.
      - The ager decides a timeout release, a full set chooses the way, or the
        bank reports the context released after completion.
    * - Releasing
@@ -422,8 +447,9 @@ can be short where the run starts inside a page. A run that holds the datagram's
 length, not at the granule's end. Coverage is kept in granules, so a run that
 ends inside a granule for any other reason (a fragment other than the last
 whose length is not a multiple of 8, which the unit does not check) is sent to
-the granule's end. A passed fragment leaves with the beat boundaries at which
-it arrived, at ``out_offset`` = fragment offset × 8 + 64\ *k* for beat *k*.
+the granule's end, with zeros past the fragment's end. A passed fragment
+leaves with the beat boundaries at which it arrived, at ``out_offset`` =
+fragment offset × 8 + 64\ *k* for beat *k*.
 When no room turns a context slow in the middle of a fragment, the first
 beat that passes is the first beat of a slow fragment. On every slow fragment ``out_more`` is 1 unless the
 fragment ends at the datagram's known total length. The first and last beats of
@@ -432,7 +458,8 @@ on the last beat of a slow fragment whose context saw a byte difference.
 
 Nothing that entered the unit is dropped without an alert, except the stored
 copy that a policy gives up, a beat of a complete datagram (compared, then
-dropped) and the stored data lost in a core reset.
+dropped), the stored bytes past a total that a later last fragment brought
+(Units and encodings) and the stored data lost in a core reset.
 
 Overlap policies
 ================
