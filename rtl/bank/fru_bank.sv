@@ -956,6 +956,8 @@ module fru_bank
     .head_frag_offset(head_entry.frag_offset),
     .head_frag_length(head_entry.frag_length),
     .head_more(head_entry.more),
+    .head_total_known(head_entry.total_known),
+    .head_total_length(head_entry.total_length),
     .head_beat_granule(head_entry.beat_granule),
     .head_last(head_entry.last),
     .head_mask(head_entry.mask),

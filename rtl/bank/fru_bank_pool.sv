@@ -17,6 +17,8 @@ module fru_bank_pool
   input  logic [12:0]    head_frag_offset,
   input  logic [15:0]    head_frag_length,
   input  logic           head_more,
+  input  logic           head_total_known,
+  input  logic [11:0]    head_total_length,
   input  logic [12:0]    head_beat_granule,
   input  logic           head_last,
   input  logic [7:0]     head_mask,
@@ -808,10 +810,18 @@ module fru_bank_pool
   // Beat fields of a slow beat passed through
   logic [16:0] pass_room;
   logic [6:0]  pass_bytes;
+  logic [16:0] total_end;
+  logic        pass_load;
+  logic        pass_more;
+  logic        cut_more;
 
   always_comb begin
     pass_room = end_byte - {1'b0, beat_byte};
     pass_bytes = (pass_room > 17'd64) ? 7'd64 : 7'(pass_room);
+    total_end = {5'd0, head_total_length} + 17'd1;
+    pass_load = pass_fire && head_mask != 8'd0;
+    pass_more = head_total_known ? end_byte != total_end : head_more;
+    cut_more = !head_total_known || {1'b0, beat_byte} != total_end;
   end
 
   // Output queue
@@ -840,9 +850,40 @@ module fru_bank_pool
   logic [OUT_W:0]    out_count;
   logic [OUT_W:0]    out_reserved;
 
-  assign egress_load = landing || pass_fire;
+  assign egress_load = landing || pass_load;
   assign out_reserved = out_count + (OUT_W + 1)'(in_flight) + (OUT_W + 1)'(landing);
   assign room = out_reserved < (OUT_W + 1)'(OUT_ENTRIES);
+
+  // Hold the newest passed beat until its fragment's next command
+  // The beat takes its place in the queue at once, but its ready pulse waits
+  // for the next pass command, because the close of a cut fragment has an
+  // empty mask and makes the held beat the last. A fragment's own last beat
+  // is released in the next cycle, before any job read can land.
+  logic             pass_held;
+  logic             pass_held_last;
+  logic [OUT_W-1:0] pass_held_index;
+  logic             pass_release;
+  logic             pass_close;
+
+  assign pass_release = pass_held && (pass_fire || pass_held_last);
+  assign pass_close = pass_fire && head_last && head_mask == 8'd0 && pass_held && !pass_held_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_held <= 1'b0;
+    end else if (pass_load) begin
+      pass_held <= 1'b1;
+    end else if (pass_release) begin
+      pass_held <= 1'b0;
+    end
+    if (pass_load) begin
+      pass_held_last <= head_last;
+      pass_held_index <= out_write;
+    end
+  end
+
+  // Keep the ready pulses in queue order: no job beat lands behind a held beat
+  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !$isunknown(reset) && !reset && landing |-> !pass_held);
 
   always_comb begin
     out_new.data = rotated;
@@ -861,7 +902,7 @@ module fru_bank_pool
       out_new.bytes = pass_bytes;
       out_new.sop = head_side.pass_sop;
       out_new.eop = head_last;
-      out_new.more = head_more;
+      out_new.more = pass_more;
       out_new.slow = 1'b1;
       out_new.evasion = head_last && head_kind == CMD_BEAT && query_evasion;
     end
@@ -883,7 +924,34 @@ module fru_bank_pool
       beat <= out_new;
     end
 
-    assign out_beat[e] = beat;
+    // Flags of the last beat, which a close sets in the held beat
+    logic eop;
+    logic more;
+    logic evasion;
+
+    always_ff @(posedge clk) begin
+      if (egress_load && out_write == OUT_W'(e)) begin
+        eop <= out_new.eop;
+        more <= out_new.more;
+        evasion <= out_new.evasion;
+      end else if (pass_close && pass_held_index == OUT_W'(e)) begin
+        eop <= 1'b1;
+        more <= cut_more;
+        evasion <= head_kind == CMD_BEAT && query_evasion;
+      end
+    end
+
+    assign out_beat[e] = '{
+      data: beat.data,
+      key: beat.key,
+      offset: beat.offset,
+      bytes: beat.bytes,
+      sop: beat.sop,
+      eop: eop,
+      more: more,
+      slow: beat.slow,
+      evasion: evasion
+    };
   end
 
   always_ff @(posedge clk) begin
@@ -894,8 +962,8 @@ module fru_bank_pool
       dgram_ready <= 1'b0;
       stat_slow <= 1'b0;
     end else begin
-      dgram_ready <= egress_load;
-      stat_slow <= (landing && landing_slow && landing_eop) || (pass_fire && head_last);
+      dgram_ready <= landing || pass_release;
+      stat_slow <= (landing && landing_slow && landing_eop) || (pass_load && head_last) || pass_close;
       if (egress_load) begin
         out_write <= out_write + 1'b1;
       end
