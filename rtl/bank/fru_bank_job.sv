@@ -229,6 +229,47 @@ module fru_bank_job
     end
   end
 
+  // Find whether the segment's run holds the datagram's last granule
+  // A run over several pages is one slow fragment, so each of its segments
+  // takes out_more from the whole run.
+  logic [4:0]  last_page;
+  logic [2:0]  last_slot;
+  logic [7:0]  last_row;
+  logic [31:0] page_full;
+  logic [31:0] page_between;
+  logic        between_full;
+  logic        to_last;
+  logic        from_last;
+  logic        run_last;
+
+  always_comb begin
+    last_page = total_length[10:6];
+    last_slot = total_length[5:3];
+    last_row = coverage[{last_page, 3'b000} +: 8];
+    for (int i = 0; i < 32; i++) begin
+      page_full[i] = &coverage[8 * i +: 8];
+      page_between[i] = (5'(i) > page_index && 5'(i) < last_page) || (5'(i) < page_index && 5'(i) > last_page);
+    end
+    between_full = &(page_full | ~page_between);
+    to_last = 1'b1;
+    from_last = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      if (3'(i) <= last_slot && !last_row[i]) begin
+        to_last = 1'b0;
+      end
+      if (3'(i) >= last_slot && !last_row[i]) begin
+        from_last = 1'b0;
+      end
+    end
+    if (page_index == last_page) begin
+      run_last = run_start <= last_slot && run_end >= last_slot;
+    end else if (page_index < last_page) begin
+      run_last = run_end == 3'd7 && between_full && to_last;
+    end else begin
+      run_last = run_start == 3'd0 && between_full && from_last;
+    end
+  end
+
   // Beat fields of a readout page or a flushed segment
   logic [12:0] total_bytes;
   logic [12:0] segment_first;
@@ -257,7 +298,7 @@ module fru_bank_job
       beat_bytes = 7'(segment_stop - segment_first);
       beat_sop = run_start != 3'd0 || !before_covered;
       beat_eop = run_end != 3'd7 || !after_covered;
-      beat_more = !(total_known && segment_stop >= total_bytes);
+      beat_more = !(total_known && run_last);
       beat_slow = 1'b1;
       beat_rotation = run_start;
     end
