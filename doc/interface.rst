@@ -128,7 +128,8 @@ top has one parameter, ``RING_NODE_ID`` (8 bits, default 0x00).
      - out
      - 1
      - Slow fragment only: 1 unless the fragment ends at the datagram's known
-       total length. 0 on a complete datagram.
+       total length (for a cut fragment, on its last beat). 0 on a complete
+       datagram.
    * - ``out_slow``
      - out
      - 1

@@ -426,7 +426,8 @@ the granule's end. A passed fragment leaves with the beat boundaries at which
 it arrived, at ``out_offset`` = fragment offset × 8 + 64\ *k* for beat *k*.
 When no room turns a context slow in the middle of a fragment, the first
 beat that passes is the first beat of a slow fragment. On every slow fragment ``out_more`` is 1 unless the
-fragment ends at the datagram's known total length. The first and last beats of
+fragment ends at the datagram's known total length. A cut fragment carries the
+flag of its full length on every beat but its last. The first and last beats of
 each slow fragment carry ``out_sop`` and ``out_eop``. ``out_evasion`` is set
 on the last beat of a slow fragment whose context saw a byte difference.
 
