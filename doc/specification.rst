@@ -706,7 +706,8 @@ The head of the parked list fetches its row. In the first cycle the coverage
 and page-table RAMs are read at its set. In the second the victim row is
 written back and the fetched row is loaded, and from the third the command
 can take the stage. A parked command takes the stage in a cycle in which the
-arrival order is empty, which is decided a cycle ahead. Parked commands hold
+arrival order is empty, which is decided a cycle ahead, and never between the
+beats of a fragment that passes slow. Parked commands hold
 their queue entries, so the command credits slow the arrival order down while
 commands are parked, and the parked list is served in the cycles that this
 leaves free.

@@ -517,12 +517,24 @@ module fru_bank
   logic [31:0] cover_key;
   logic        cover_valid;
 
-  // A parked command takes the stage only when the arrival order is empty, decided a cycle ahead
+  // Slow fragment open at the stage
+  // Its later beats must follow it in the pool order with nothing between:
+  // the pool stage holds the job engine's page reads while a passed fragment
+  // is open, so a completing beat between its beats could wait for ever.
+  // CMD_PASS beats never park, so their fragment continues in arrival order.
+  logic             open_pass;
+  logic [SET_W-1:0] open_set;
+  logic             open_parks;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_miss <= 1'b0;
-    end else begin
-      select_miss <= main_left == '0 && !cmd_valid_q && (miss_left != '0 || main_park);
+      open_pass <= 1'b0;
+    end else if (cover_taken) begin
+      open_pass <= cover_side.op == OP_PASS && !cover_entry.last;
+    end
+    if (cover_taken) begin
+      open_set <= cover_entry.set;
+      open_parks <= cover_entry.kind != CMD_PASS;
     end
   end
 
@@ -544,8 +556,13 @@ module fru_bank
   cover_t           outcome_miss_entry [OUTCOMES];
   cover_t           outcome_entry [OUTCOMES];
   logic             outcome_valid [OUTCOMES];
+  logic             outcome_open [OUTCOMES];
+  logic [SET_W-1:0] outcome_open_set [OUTCOMES];
+  logic             outcome_open_parks [OUTCOMES];
+  logic             outcome_next_beat [OUTCOMES];
   cover_t           cover_entry_next;
   logic             cover_valid_next;
+  logic             select_miss_next;
 
   always_comb begin
     for (int o = 0; o < OUTCOMES; o++) begin
@@ -555,8 +572,6 @@ module fru_bank
       outcome_miss_pop[o] = outcome_take[o] && select_miss;
       outcome_main_left[o] = main_count - (INDEX_W + 1)'(outcome_main_pop[o]);
       outcome_miss_left[o] = miss_count - (INDEX_W + 1)'(outcome_miss_pop[o]);
-      outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
-                          && (outcome_miss_left[o] != '0 || outcome_park[o]);
       outcome_main_entry[o] = main_entry;
       if (outcome_main_pop[o] || main_count == '0) begin
         outcome_main_entry[o] = (main_count == '0) ? cover_fields(arriving) : main_second;
@@ -565,6 +580,22 @@ module fru_bank
       if (outcome_miss_pop[o] || miss_count == '0) begin
         outcome_miss_entry[o] = (miss_count == '0) ? main_entry : miss_second;
       end
+
+      // Take only the open fragment's next beat, from the list that holds it
+      // Whether a taken beat passes is known too late here, so every beat
+      // that is not its fragment's last holds the parked list for one cycle,
+      // and open_pass decides from the next cycle on.
+      outcome_open[o] = outcome_take[o] ? (cover_entry.kind != CMD_RELEASE && !cover_entry.last) : open_pass;
+      outcome_open_set[o] = outcome_take[o] ? cover_entry.set : open_set;
+      outcome_open_parks[o] = outcome_take[o] ? cover_entry.kind != CMD_PASS : open_parks;
+      outcome_next_beat[o] = outcome_open_parks[o] && (outcome_miss_left[o] != '0 || outcome_park[o])
+                             && outcome_miss_entry[o].set == outcome_open_set[o];
+      if (outcome_open[o]) begin
+        outcome_select[o] = !reset && outcome_next_beat[o];
+      end else begin
+        outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
+                            && (outcome_miss_left[o] != '0 || outcome_park[o]);
+      end
       outcome_entry[o] = outcome_select[o] ? outcome_miss_entry[o] : outcome_main_entry[o];
       outcome_valid[o] = !reset && (outcome_select[o] ? (outcome_miss_left[o] != '0 || outcome_park[o])
                                                       : (outcome_main_left[o] != '0 || cmd_valid_q));
@@ -572,12 +603,24 @@ module fru_bank
     if (cover_taken) begin
       cover_entry_next = outcome_entry[2];
       cover_valid_next = outcome_valid[2];
+      select_miss_next = outcome_select[2];
     end else if (main_park) begin
       cover_entry_next = outcome_entry[1];
       cover_valid_next = outcome_valid[1];
+      select_miss_next = outcome_select[1];
     end else begin
       cover_entry_next = outcome_entry[0];
       cover_valid_next = outcome_valid[0];
+      select_miss_next = outcome_select[0];
+    end
+  end
+
+  // A parked command takes the stage only when the arrival order is empty, decided a cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_miss <= 1'b0;
+    end else begin
+      select_miss <= select_miss_next;
     end
   end
 
