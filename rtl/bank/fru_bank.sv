@@ -1197,6 +1197,13 @@ module fru_bank
   endproperty
 
   assert property (cover_register_follows);
+
+  // Nothing of another context takes the stage between the beats of a slow fragment that passes
+  property pass_beats_together;
+    @(posedge clk) disable iff (reset || !verdict_check_armed) (open_pass && cover_taken) |-> cover_entry.set == open_set;
+  endproperty
+
+  assert property (pass_beats_together);
 `endif
 
   // Release reports, sent against credits
