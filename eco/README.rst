@@ -9,9 +9,9 @@ nothing here is part of the build, the sign-off or CI.
 They run at commit edd1bf0 (release 1.1), where ``eco.mk`` stands as
 ``mk/eco.mk``, ``hvar_fru_eco.toml`` as ``signoff/hvar_fru_eco.toml`` and
 ``hvar_fru_eco.json`` as ``designs/hvar_fru_eco.json``. In a fresh clone of
-that commit, ``make -j 3 signoff`` builds release 1.0's layouts and ``make
-eco`` applies the change to the routed top. The run record is
-``runs/ring_eco.rst``.
+that commit, ``make -j 3 signoff`` builds release 1.0's layouts, applies the
+change to the routed top (``make eco``) and signs off the ECO as a level of
+its own. The run record is ``runs/ring_eco.rst``.
 
 .. list-table::
    :header-rows: 1
