@@ -68,6 +68,11 @@ set antenna_diode ""
 # Detailed route
 set route_time_limit 3600
 
+# Route again around any marker that the first route leaves, as at the top:
+# a context layout of 555fccf left one short on M4.
+set route_repair_rounds 3
+set route_repair_margin 0.5
+
 # Fill
 # Each threshold voltage has its own fillers, since a gap takes the implant
 # of the cells beside it.
