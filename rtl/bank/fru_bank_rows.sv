@@ -126,6 +126,7 @@ module fru_bank_rows
   logic [7:0]      row_pending_granule [ROWS];
   logic [ROWS-1:0] row_push;
   logic [ROWS-1:0] row_push_partner;
+  logic [5:0]      row_push_set [ROWS];
   logic [1:0]      row_age [ROWS];
 
   // Context state per set
@@ -135,6 +136,7 @@ module fru_bank_rows
   logic [63:0] set_done;
   logic [63:0] set_evasion;
   logic [63:0] set_alive;
+  logic [63:0] set_passing;
 
   // Refetch
   logic       fetch_busy;
@@ -161,6 +163,21 @@ module fru_bank_rows
       if (row_usable[k] && row_set[k] == entry_set) begin
         hit = 1'b1;
         hit_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  // Pending granule of the context's evicted row, still held for its slot
+  logic              deferred;
+  logic [SLOT_W-1:0] deferred_slot;
+
+  always_comb begin
+    deferred = 1'b0;
+    deferred_slot = '0;
+    for (int k = 0; k < ROWS; k++) begin
+      if (row_push[k] && row_push_set[k] == entry_set) begin
+        deferred = 1'b1;
+        deferred_slot = SLOT_W'(k);
       end
     end
   end
@@ -510,7 +527,7 @@ module fru_bank_rows
     side.slot = use_slot;
     side.page_low = page_low;
     side.page_high = page_high;
-    side.pass_sop = entry_first;
+    side.pass_sop = entry_first || (is_beat && !set_passing[entry_set]);
     flush = 1'b0;
     to_slow = 1'b0;
     normal = 1'b0;
@@ -525,12 +542,12 @@ module fru_bank_rows
     alert_no_room_valid = 1'b0;
 
     // Push the pending granule of the context that left the row
-    if (new_row) begin
-      slot_push = !hit && row_valid[row_slot(victim_slot)] && row_pending_valid[row_slot(victim_slot)];
+    if (new_row && !hit && !row_push[row_slot(victim_slot)]) begin
+      slot_push = row_valid[row_slot(victim_slot)] && row_pending_valid[row_slot(victim_slot)];
       slot_push_partner = row_pending_partner[row_slot(victim_slot)];
     end else begin
-      slot_push = row_push[row_slot(hit_slot)];
-      slot_push_partner = row_push_partner[row_slot(hit_slot)];
+      slot_push = row_push[row_slot(use_slot)];
+      slot_push_partner = row_push_partner[row_slot(use_slot)];
     end
 
     if (is_pass) begin
@@ -605,6 +622,14 @@ module fru_bank_rows
     side.cached = flush && hit;
     if (flush && hit) begin
       lock_row = 1'b1;
+    end
+
+    // A flush of a context that is not cached takes its own deferred granule along, so that the
+    // granule is in the write buffer before the flush reads the context's pages
+    if (flush && !hit && deferred) begin
+      side.slot = deferred_slot;
+      slot_push = 1'b1;
+      slot_push_partner = row_push_partner[row_slot(deferred_slot)];
     end
     side.push = ((write_row || flush) && slot_push) || own_push;
     side.push_partner = slot_push ? slot_push_partner : own_push_partner;
@@ -696,18 +721,24 @@ module fru_bank_rows
         fetch_slot <= fetch_victim_slot;
         fetch_set <= miss_set;
       end
+      // Keep a granule that still waits from an earlier refetch, which the loaded row has not written
       if (fetch_busy) begin
         fetch_busy <= 1'b0;
         row_valid[fetch_slot] <= 1'b1;
         row_set[fetch_slot] <= fetch_set;
         row_pending_valid[fetch_slot] <= 1'b0;
-        row_push[fetch_slot] <= row_valid[row_slot(fetch_slot)] && row_pending_valid[row_slot(fetch_slot)];
-        row_push_partner[fetch_slot] <= row_pending_partner[row_slot(fetch_slot)];
+        if (!row_push[row_slot(fetch_slot)]) begin
+          row_push[fetch_slot] <= row_valid[row_slot(fetch_slot)] && row_pending_valid[row_slot(fetch_slot)];
+          row_push_partner[fetch_slot] <= row_pending_partner[row_slot(fetch_slot)];
+          row_push_set[fetch_slot] <= row_set[row_slot(fetch_slot)];
+        end
       end
 
       if (take) begin
+        if ((write_row || flush) && slot_push) begin
+          row_push[side.slot] <= 1'b0;
+        end
         if (write_row || flush) begin
-          row_push[use_slot] <= 1'b0;
           for (int k = 0; k < ROWS; k++) begin
             if (SLOT_W'(k) == use_slot) begin
               row_age[k] <= 2'd0;
@@ -780,6 +811,7 @@ module fru_bank_rows
   logic [63:0] set_done_next;
   logic [63:0] set_evasion_next;
   logic [63:0] set_alive_next;
+  logic [63:0] set_passing_next;
 
   always_comb begin
     set_live_next = set_live;
@@ -788,6 +820,7 @@ module fru_bank_rows
     set_done_next = set_done;
     set_evasion_next = set_evasion;
     set_alive_next = set_alive;
+    set_passing_next = set_passing;
     if (take && is_beat && entry_new) begin
       set_live_next[entry_set] = 1'b1;
       set_generation_next[entry_set] = entry_generation;
@@ -802,6 +835,10 @@ module fru_bank_rows
     // Later commands of a released context are stale
     if (take && side.op == OP_RELEASE) begin
       set_live_next[entry_set] = 1'b0;
+    end
+    // Note whether the fragment passes, so that a beat that passes after a stored one opens a slow fragment
+    if (take && is_beat) begin
+      set_passing_next[entry_set] = side.op == OP_PASS && !entry_last;
     end
     if (take && normal) begin
       set_alive_next[entry_set] = alive_next;
@@ -829,6 +866,7 @@ module fru_bank_rows
     logic [7:0] done_q;
     logic [7:0] evasion_q;
     logic [7:0] alive_q;
+    logic [7:0] passing_q;
 
     fru_clock_gate u_sets_gate (
       .clk(clk),
@@ -845,6 +883,7 @@ module fru_bank_rows
         done_q <= '0;
         evasion_q <= '0;
         alive_q <= '0;
+        passing_q <= '0;
         generation_q <= '0;
       end else begin
         live_q <= set_live_next[8 * w +: 8];
@@ -853,6 +892,7 @@ module fru_bank_rows
         done_q <= set_done_next[8 * w +: 8];
         evasion_q <= set_evasion_next[8 * w +: 8];
         alive_q <= set_alive_next[8 * w +: 8];
+        passing_q <= set_passing_next[8 * w +: 8];
       end
     end
 
@@ -862,6 +902,7 @@ module fru_bank_rows
     assign set_done[8 * w +: 8] = done_q;
     assign set_evasion[8 * w +: 8] = evasion_q;
     assign set_alive[8 * w +: 8] = alive_q;
+    assign set_passing[8 * w +: 8] = passing_q;
 
     assert property (@(posedge sets_clock) disable iff (scan_en || $time == 0) !$isunknown(reset)
                      |-> (take && entry_set[5:3] == 3'(w)) || (evasion_valid && evasion_set[5:3] == 3'(w))
