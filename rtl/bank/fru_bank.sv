@@ -585,15 +585,22 @@ module fru_bank
 
       // Take only the open fragment's next beat, from the list that holds it
       // Whether a taken beat passes is known too late here, so every beat
-      // that is not its fragment's last holds the parked list for one cycle,
-      // and open_pass decides from the next cycle on.
+      // that is not its fragment's last holds the other sets' parked commands
+      // for one cycle, and open_pass decides from the next cycle on. Only a
+      // fragment known to pass (open_pass, or a beat of a slow context in
+      // the cycle that takes it) takes its next parked beat ahead of the
+      // arrival order; any other parked beat still waits for the arrival
+      // order to empty, so that the beats that were not parked keep their
+      // verdict latency.
       outcome_open[o] = outcome_take[o] ? (cover_entry.kind != CMD_RELEASE && !cover_entry.last) : open_pass;
       outcome_open_set[o] = outcome_take[o] ? cover_entry.set : open_set;
       outcome_open_parks[o] = outcome_take[o] ? cover_entry.kind != CMD_PASS : open_parks;
       outcome_next_beat[o] = outcome_open_parks[o] && (outcome_miss_left[o] != '0 || outcome_park[o])
                              && outcome_miss_entry[o].set == outcome_open_set[o];
-      if (outcome_open[o]) begin
+      if (outcome_open[o] && (!outcome_take[o] || cover_entry.slow)) begin
         outcome_select[o] = !reset && outcome_next_beat[o];
+      end else if (outcome_open[o]) begin
+        outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q && outcome_next_beat[o];
       end else begin
         outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
                             && (outcome_miss_left[o] != '0 || outcome_park[o]);
