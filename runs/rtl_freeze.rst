@@ -152,3 +152,54 @@ describes the ring frame change.
 No change moves a value that a port, a counter or a readable register
 shows; the locked release 1.1 testbench judges that, and passes on the
 RTL of 7684c4a.
+
+Changes of release 1.3
+----------------------
+
+Release 1.3 mends defects of release 1.2 that runs at the top-level ports
+found against the specification and the interface document. Each change has
+a testbench run that fails on the RTL of release 1.2 and passes on the
+change; the commit messages give the failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Testbench run
+   * - e367af1
+     - A bank row's pending granule is pushed to the write buffer by the
+       command that next uses its slot, whatever its context, and before a
+       flush of its context; a beat that starts to pass in the middle of a
+       fragment opens a slow fragment with ``out_sop``.
+     - ``rows`` (a granule lost or written into another context's page),
+       ``late_pass`` (slow beats without ``out_sop``)
+   * - 14dc9c4, 845e610
+     - Nothing of another context takes a bank's coverage stage between
+       the beats of a slow fragment that passes; a parked beat goes ahead
+       of the arrival order only when its fragment is known to pass.
+     - ``jobs`` (a bank that stopped for good)
+   * - 2d91370
+     - A passed slow beat is held until its fragment's next command, so
+       that a closing command with an empty mask ends the fragment at the
+       last beat that arrived.
+     - ``framing`` (a cut fragment left with a beat of bytes that never
+       entered)
+   * - 1e55a93, ff798b3
+     - Every beat of a flushed run, and of a passed fragment, carries the
+       ``out_more`` of the whole run or fragment against the known total.
+     - ``framing``, ``slow``
+   * - 39ebf5f, 5a6ba18
+     - A fragment whose end conflicts with the context's known total turns
+       the context slow with ``ALERT_OVERSIZE``; the ingress clears the
+       bytes of a last beat past the fragment's end.
+     - ``slow``
+   * - b92b721
+     - A freed result or event entry returns its credit in the cycle of its
+       pop.
+     - ``rate`` (one-beat fragments taken six in seven cycles)
+   * - 8548881, 530c4b6
+     - A bank counts a queue place that its pool stage frees at once for the
+       command credit, and a grant to a far channel takes an empty merge
+       slot of the cycle before.
+     - ``rate`` (one context on u_bank2 or u_bank3 at 8 beats in 9 cycles)
