@@ -882,8 +882,27 @@ module fru_bank_pool
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the order check once reset has been held for 4 cycles
+  // From a random start the held flag and the landing job hold any value
+  // until the core reset has reached them.
+  bit [2:0] reset_cycles = '0;
+  bit       order_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (reset_cycles != 3'd4)
+        reset_cycles <= reset_cycles + 3'd1;
+      if (reset_cycles == 3'd3)
+        order_armed <= 1'b1;
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
+
   // Keep the ready pulses in queue order: no job beat lands behind a held beat
-  assert property (@(posedge clk) disable iff (scan_en || $time == 0) !$isunknown(reset) && !reset && landing |-> !pass_held);
+  assert property (@(posedge clk) disable iff (scan_en || !order_armed) !$isunknown(reset) && !reset && landing |-> !pass_held);
+`endif
 
   always_comb begin
     out_new.data = rotated;
