@@ -50,15 +50,19 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Repair slew and load, with scan_en free at the steps that the level lists
 # The functional case holds scan_en constant, which hides its tree from the
 # repair; the shift mode drives that net, so its slews count too. Steps that
-# the level does not list keep the plain repair (tree, route) or none
-# (route_hold, eco_hold).
+# the level does not list keep the plain repair (tree, route, unless the
+# level lists its own plain_slew_repair_steps) or none (route_hold,
+# eco_hold).
 proc repair_slews {step} {
-  global slew_repair_steps
+  global slew_repair_steps plain_slew_repair_steps
+  if {![info exists plain_slew_repair_steps]} {
+    set plain_slew_repair_steps {tree route}
+  }
   if {[lsearch -exact $slew_repair_steps $step] >= 0} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-  } elseif {$step in {tree route}} {
+  } elseif {$step in $plain_slew_repair_steps} {
     repair_design
   }
 }

@@ -265,6 +265,13 @@ foreach vt {L SL} {
 # u_context/result_key[11], which the flow had reported and left.
 set slew_repair_steps {eco_hold}
 
+# The plain repair on the global routes strung weak buffers along the
+# strip's long nets too: on the top of 845e610 it took the worst setup path
+# at global route from -144.8 to -222.5 ps, ten BUFx2 between the steer and
+# the relay, and the router then left some 650 markers after half an hour.
+# Only the tree stage repairs slews ahead of the routed repair.
+set plain_slew_repair_steps {tree}
+
 # Extraction for the routed repair and the final report
 # The layout tool's own extraction timed the top's hold at
 # u_alerts.g_hold[2].held[1] at +16.3 ps, where sign-off found -1.1 ps on
