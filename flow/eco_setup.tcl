@@ -44,14 +44,21 @@ global_route -start_incremental
 # Repair setup, then pad the ends that the routed wires left short of hold
 # Sizing may change a cell's threshold voltage here, since a swap keeps its
 # footprint and so its place and most of its wires.
+# A level that repairs no slews on its global routes repairs them here
+# first, so that setup and hold are repaired on the buffers it adds.
 set_opt_config -keep_sizing_vt 0
+if {[info exists routed_slews_first] && $routed_slews_first} {
+  repair_slews eco_hold
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 set area_setup [cell_area]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $delay_cells
 set eco_hold_area [expr {[cell_area] - $area_setup}]
-repair_slews eco_hold
+if {!([info exists routed_slews_first] && $routed_slews_first)} {
+  repair_slews eco_hold
+}
 
 # Buffer a partition's output that still breaks its slew limit at the pin
 # The partition's view gives the pin its own output transition, 261 ps at

@@ -272,6 +272,12 @@ set slew_repair_steps {eco_hold}
 # Only the tree stage repairs slews ahead of the routed repair.
 set plain_slew_repair_steps {tree}
 
+# The routed repair then meets the slew limits ahead of setup and hold: after
+# them, on the top of 5f97108, it added 7,286 buffers (nets into the
+# partitions over their pins' slew limits) and took setup from +11.0 to
+# -116.6 ps and hold at the fast corner to -7.3 ps.
+set routed_slews_first 1
+
 # Extraction for the routed repair and the final report
 # The layout tool's own extraction timed the top's hold at
 # u_alerts.g_hold[2].held[1] at +16.3 ps, where sign-off found -1.1 ps on
