@@ -12,7 +12,7 @@ set stage [string range [file tail $env(STAGE_OUTPUT)] 0 2]
 if {$stage eq "5_4"} {
   set earlier_summary $reports/5_1_summary.txt
 } else {
-  set earlier_summary $reports/${stage}_summary.txt
+  set earlier_summary $reports/5_4_summary.txt
 }
 
 # Time the routed wires
