@@ -102,7 +102,6 @@ $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/$(2).digest
 	@echo "$(1): $(3)"
 	$$(call layout,$(1),$(3),$(2))
 $(BUILD)/$(1)/$(5): private export STAGE_INPUT = $(4)
-$(BUILD)/$(1)/$(5): private export STAGE_OUTPUT = $(5)
 endef
 
 # Levels whose scan chains are stitched again by clock leaf behind the tree
@@ -118,14 +117,10 @@ ECO_LEVELS := hvar_fru fru_bank
 ECO_SCRIPT_hvar_fru := eco_setup
 ECO_SCRIPT_fru_bank := eco_setup
 
-# Levels whose routed repair runs a second round on the first round's
-# routed wires
-ECO_ROUND_LEVELS := hvar_fru
-
 # Stages from the clock tree on time both corners, and behind the tree the
 # constraints count port budgets from the mean clock arrival
 LATE_STAGE_FILES := flow/load_corners.tcl flow/summary.tcl flow/clock_report.tcl flow/partition_clock.tcl flow/route_repair.tcl
-late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_3_facing.odb 5_4_eco.odb 5_5_eco.odb reports/6_summary.txt
+late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_3_facing.odb 5_4_eco.odb reports/6_summary.txt
 built_tree_stages = $(filter-out 4_1_clock_tree.odb,$(late_stages))
 
 # Rules of one level
@@ -181,15 +176,14 @@ $(call layout_stage,$(1),5_3_fill,fill,$(BUILD)/$(1)/5_2_detail_route.odb,5_3_fi
 # Clock ECO of the facing registers, where a level asks for it
 $(if $(filter $(1),$(FACING_CLOCK_LEVELS)),$(call layout_stage,$(1),5_3_facing,facing_clock,$(BUILD)/$(1)/5_3_fill.odb,5_3_facing.odb))
 $(BUILD)/$(1)/4_1_clock_tree.digest: $(PORT_CLOCKS_$(1))
-$(BUILD)/$(1)/5_3_facing.digest $(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/5_5_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl flow/routed_spef.tcl
+$(BUILD)/$(1)/5_3_facing.digest $(BUILD)/$(1)/5_4_eco.digest $(BUILD)/$(1)/6_1_final.digest: flow/routed_rc.tcl flow/routed_spef.tcl
 $(BUILD)/$(1)/5_3_facing.digest: $(PORT_CLOCKS_$(1))
 
 # Repair on the routed layout, where a level asks for it
 $(call layout_stage,$(1),5_4_eco,$(or $(ECO_SCRIPT_$(1)),eco_hold),$(BUILD)/$(1)/$(if $(filter $(1),$(FACING_CLOCK_LEVELS)),5_3_facing.odb,5_3_fill.odb),5_4_eco.odb)
 
 # Final database, checks and GDS
-$(if $(filter $(1),$(ECO_ROUND_LEVELS)),$(call layout_stage,$(1),5_5_eco,$(ECO_SCRIPT_$(1)),$(BUILD)/$(1)/5_4_eco.odb,5_5_eco.odb))
-$(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(ECO_ROUND_LEVELS)),5_5_eco.odb,$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb)),reports/6_summary.txt)
+$(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb),reports/6_summary.txt)
 # The final stage writes these beside its report; the recipe makes make read
 # their new dates before it judges the GDS.
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/reports/6_summary.txt

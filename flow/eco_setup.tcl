@@ -5,21 +5,11 @@ source flow/summary.tcl
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Name the reports by stage
-# A second round (5_5) repairs what the first left once its new wires are
-# routed, and adds its hold cells to the first round's.
-set stage [string range [file tail $env(STAGE_OUTPUT)] 0 2]
-if {$stage eq "5_4"} {
-  set earlier_summary $reports/5_1_summary.txt
-} else {
-  set earlier_summary $reports/5_4_summary.txt
-}
-
 # Time the routed wires
 source flow/routed_rc.tcl
 extract_routed
-stage_summary $reports/${stage}_before.txt
-report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $reports/${stage}_before_ends.txt
+stage_summary $reports/5_4_before.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $reports/5_4_before_ends.txt
 
 # Note each cell's master and place, and each net's pins
 proc net_pins {net} {
@@ -160,8 +150,8 @@ foreach inst $touched {
 }
 puts "Routed ECO: $opened nets opened"
 global_route -end_incremental
-detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set report [open $reports/${stage}_route_drc.rpt]
+detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+set report [open $reports/5_4_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 
@@ -170,24 +160,24 @@ filler_placement $filler_cells
 check_placement
 global_connect
 extract_parasitics -for_timing
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/${stage}_setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/${stage}_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/5_4_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $reports/5_4_hold_paths.txt
 
 # Add the hold cells of every repair
-set route_summary [open $earlier_summary]
+set route_summary [open $reports/5_1_summary.txt]
 if {![regexp -line {^hold_area_total_um2 ([0-9.]+)$} [read $route_summary] -> earlier_hold_area]} {
-  error "$earlier_summary gives no hold area"
+  error "$reports/5_1_summary.txt gives no hold area"
 }
 close $route_summary
 set hold_total [expr {$earlier_hold_area + $eco_hold_area}]
 set hold_share [expr {100.0 * $hold_total / [cell_area]}]
-stage_summary $reports/${stage}_summary.txt [list eco_cells [llength $touched] eco_removed $removed \
+stage_summary $reports/5_4_summary.txt [list eco_cells [llength $touched] eco_removed $removed \
   eco_area_um2 [format %.1f [expr {[cell_area] - $area_before}]] eco_hold_area_um2 [format %.1f $eco_hold_area] \
   hold_area_total_um2 [format %.1f $hold_total] hold_area_pct [format %.2f $hold_share] route_violations $violations]
-write_db $build/$env(STAGE_OUTPUT)
+write_db $build/5_4_eco.odb
 
 if {$violations > 0} {
-  error "the routed ECO leaves $violations routing violations; see $reports/${stage}_route_drc.rpt"
+  error "the routed ECO leaves $violations routing violations; see $reports/5_4_route_drc.rpt"
 }
 if {$hold_share >= 10.0} {
   error "hold repair added [format %.1f $hold_share]% of the cell area over all repairs, against a limit of 10%"
