@@ -117,10 +117,14 @@ ECO_LEVELS := hvar_fru fru_bank
 ECO_SCRIPT_hvar_fru := eco_setup
 ECO_SCRIPT_fru_bank := eco_setup
 
+# Levels whose routed repair ends with a threshold voltage swap of the
+# cells on late paths and of the drivers over the slew limit
+SWAP_LEVELS := hvar_fru
+
 # Stages from the clock tree on time both corners, and behind the tree the
 # constraints count port budgets from the mean clock arrival
 LATE_STAGE_FILES := flow/load_corners.tcl flow/summary.tcl flow/clock_report.tcl flow/partition_clock.tcl flow/route_repair.tcl
-late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_3_facing.odb 5_4_eco.odb reports/6_summary.txt
+late_stages = 4_1_clock_tree.odb 4_1_scan_reorder.odb 4_2_repair.odb 5_1_global_route.odb 5_2_detail_route.odb 5_3_fill.odb 5_3_facing.odb 5_4_eco.odb 5_5_swap.odb reports/6_summary.txt
 built_tree_stages = $(filter-out 4_1_clock_tree.odb,$(late_stages))
 
 # Rules of one level
@@ -183,7 +187,9 @@ $(BUILD)/$(1)/5_3_facing.digest: $(PORT_CLOCKS_$(1))
 $(call layout_stage,$(1),5_4_eco,$(or $(ECO_SCRIPT_$(1)),eco_hold),$(BUILD)/$(1)/$(if $(filter $(1),$(FACING_CLOCK_LEVELS)),5_3_facing.odb,5_3_fill.odb),5_4_eco.odb)
 
 # Final database, checks and GDS
-$(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb),reports/6_summary.txt)
+$(if $(filter $(1),$(SWAP_LEVELS)),$(call layout_stage,$(1),5_5_swap,eco_swap,$(BUILD)/$(1)/5_4_eco.odb,5_5_swap.odb))
+$(BUILD)/$(1)/5_5_swap.digest: flow/routed_rc.tcl flow/routed_spef.tcl
+$(call layout_stage,$(1),6_1_final,final,$(BUILD)/$(1)/$(if $(filter $(1),$(SWAP_LEVELS)),5_5_swap.odb,$(if $(filter $(1),$(ECO_LEVELS)),5_4_eco.odb,5_3_fill.odb)),reports/6_summary.txt)
 # The final stage writes these beside its report; the recipe makes make read
 # their new dates before it judges the GDS.
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/reports/6_summary.txt
