@@ -740,11 +740,12 @@ The head of the parked list fetches its row. In the first cycle the coverage
 and page-table RAMs are read at its set. In the second the victim row is
 written back and the fetched row is loaded, and from the third the command
 can take the stage. A parked command takes the stage in a cycle in which the
-arrival order is empty, which is decided a cycle ahead, and never between the
-beats of a fragment that passes slow. Parked commands hold
-their queue entries, so the command credits slow the arrival order down while
-commands are parked, and the parked list is served in the cycles that this
-leaves free.
+arrival order is empty, which is decided a cycle ahead. Nothing of another
+context takes the stage between the beats of a fragment that passes slow,
+and the next parked beat of such a fragment goes ahead of the arrival order.
+Parked commands hold their queue entries, so the command credits slow the
+arrival order down while commands are parked, and the parked list is served
+in the cycles that this leaves free.
 
 The victim is an empty row if there is one, then a row that neither the head
 of the arrival order nor a parked command uses, then the least recently used

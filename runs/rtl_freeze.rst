@@ -203,3 +203,9 @@ change; the commit messages give the failures.
        command credit, and a grant to a far channel takes an empty merge
        slot of the cycle before.
      - ``rate`` (one context on u_bank2 or u_bank3 at 8 beats in 9 cycles)
+
+One later change touches a check outside synthesis alone: 7d57175 arms the
+pool's check that no job beat lands behind a held slow beat once reset has
+been held, because sign-off's gate-level runs start from random register
+values. Synthesis of 7d57175 wrote netlists byte-equal to those of 845e610
+at every level.
