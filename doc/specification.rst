@@ -740,9 +740,13 @@ The head of the parked list fetches its row. In the first cycle the coverage
 and page-table RAMs are read at its set. In the second the victim row is
 written back and the fetched row is loaded, and from the third the command
 can take the stage. A parked command takes the stage in a cycle in which the
-arrival order is empty, which is decided a cycle ahead. Nothing of another
-context takes the stage between the beats of a fragment that passes slow,
-and the next parked beat of such a fragment goes ahead of the arrival order.
+arrival order is empty, which is decided a cycle ahead. Once a beat that is
+not its fragment's last has passed slow, nothing of another context takes the
+stage before the fragment's next beat, which goes ahead of the arrival order
+if it is parked. A beat of a slow context holds the stage so from the cycle
+in which it is taken; a beat that turns to pass only in the pool stage (no
+room, or a row that a readout cleared) does from the cycle after, so one
+command of the arrival order can come between it and the next beat.
 Parked commands hold their queue entries, so the command credits slow the
 arrival order down while commands are parked, and the parked list is served
 in the cycles that this leaves free.
