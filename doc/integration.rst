@@ -54,40 +54,30 @@ corner.
 
 .. list-table:: Clock latency of the release layouts
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
      - Slow corner
-     - Typical corner
      - Fast corner
-   * - Mean arrival of the top's ``clk`` registers (sign-off)
-     - 435.4 ps (1.1: 424.4)
-     - 323.9 ps (316.1)
-     - 260.5 ps (254.8)
-   * - Top's ``clk`` port registers, from that mean (project's check)
-     - -12.6 to +18.1 ps
-     - not measured
-     - -8.2 to +15.7 ps
-   * - Mean arrival of the ``ring_clk`` registers (sign-off)
-     - 213.9 ps (224.1)
-     - 161.3 ps (168.7)
-     - 130.9 ps (137.4)
-   * - ``ring_clk`` port registers, from that mean (project's check)
-     - -2.2 to +1.1 ps
-     - not measured
-     - -1.7 to +2.1 ps
+   * - Mean arrival of the top's ``clk`` registers
+     - 419.3 ps
+     - 252.5 ps
+   * - Top's ``clk`` port registers, from that mean
+     - -19.7 to +14.7 ps
+     - -12.0 to +9.7 ps
+   * - Mean arrival of the ``ring_clk`` registers
+     - 208.7 ps
+     - 126.9 ps
+   * - ``ring_clk`` port registers, from that mean
+     - -1.0 to +10.8 ps
+     - -1.5 to +8.8 ps
 
-The means come from the whole sign-off run of the release 1.2 top in its
-release build (top of commit 0e55e70), and the port registers' spread from
-the project's flat clock check on the same layouts, which takes the mean of
-early and late arrival with the derates applied; release 1.1's means stand
-in brackets. Against release 1.1 the ``clk`` registers come 11.0 ps later at
-the slow corner, 7.8 ps at the typical and 5.7 ps at the fast, because one
-buffer now stands ahead of the top's own tree; balance the neighbors that
-face the unit to the new figures. The ``ring_clk`` registers come 10.2, 7.4
-and 6.5 ps earlier. The insertion delay of every flop and SRAM clock pin is
-at most 487.4 ps at the slow corner with the late derate, and the core skew
-over all levels is 73.4 ps.
+The figures come from the project's flat clock check of the release 1.3
+layouts (top of commit 43c5f12) on the parasitics of each level's whole
+sign-off run, and take the mean of early and late arrival with the derates
+applied; the typical corner was not measured. The insertion delay of every
+flop and SRAM clock pin is at most 489.8 ps at the slow corner with the late
+derate, and the core skew over all levels is 70.3 ps.
 
 Resets
 ======

@@ -1028,3 +1028,133 @@ made; the checks failed on the facing pairs and the top's hold share
 (trial T0). Its second call, with ``--record`` alone, was stopped in the
 partitions' runs once trial T3 had closed the hold share and most of the
 pairs.
+
+Release 1.3
+-----------
+
+The release build is a fresh clone at ``/var/cache`` with an empty build
+folder. Its partitions were laid out from commit 51c7c93 (the context
+partition) and 845e610 (the bank), whose RTL is the RTL of release 1.3 but
+for one assertion outside synthesis (7d57175); synthesis of 7d57175 wrote
+byte-equal netlists of all three levels. Their whole runs ran by hand with
+the commands of ``make signoff-LEVEL``, at 3 and 6 jobs, beside the top's
+layout:
+
+.. code-block:: text
+
+   fru_context: SIGNOFF PASS fru_context: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fru_bank: SIGNOFF PASS fru_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first run of each partition failed its gate-level simulation, every run
+from the first clock edge: the new check that no job beat lands behind a
+held slow beat fired from a random start before the core reset had reached
+the pool. 7d57175 arms it once reset has been held, as the bank's other
+state checks are, and the runs above are the second ones. Their longest
+tool runs were the bank's func/SS and shift/SS timing audits (28.5 and 27.4
+min) and the context partition's coverage of the ``ring`` run (9.6 min); the
+bank's run took 48 min, the context partition's 34 min of tool time.
+
+The first layouts of the top on these partitions did not route in time,
+and the routed repair left setup short; each step below is a build of the
+top on the same partitions at 8 threads, judged at global route and on the
+routed layout (the flow's final report, on wires extracted as sign-off
+extracts them):
+
+.. list-table:: Trials on the top of release 1.3
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Global route, worst setup before and after its repair
+     - Routed top
+   * - 845e610
+     - as built
+     - -144.8 ps, -222.5 ps (ten BUFx2 strung along the net from
+       ``u_steer`` to the command relay by the slew repair)
+     - some 650 router markers after 31 min of detailed routing; stopped
+   * - 845e610, long nets on M4 to M7 (not committed)
+     - 2,776 nets over 80 um kept to the upper layers
+     - -166.9 ps, -229.9 ps
+     - not routed
+   * - 5f97108
+     - no slew repair on the global routes
+     - -144.8 ps, -32.4 ps, no edge over capacity
+     - routed with no marker in 7 min; the routed repair, which met the
+       slew limits last, added 7,286 buffers and left setup at -116.6 ps
+       and hold at -7.3 ps
+   * - 1e23073
+     - the routed repair meets the slew limits first
+     - as above
+     - setup -40.2 ps at 15 ends, hold +7.4 ps, 5 pins over the slew
+       limit; sign-off failed slack and electrical (run stopped once both
+       were known)
+   * - b282370, f99c091
+     - a second round of routed repair
+     - as above
+     - 2,803 router violations and setup -115.4 ps; taken out (ba70638)
+   * - 43c5f12
+     - a threshold swap stage after the routed repair
+     - as above
+     - 117 cells swapped to SLVT on the late paths and at the slew
+       violators, one buffer sized up: setup +0.6 ps, hold +7.1 ps, no
+       pin over the slew limit, no router marker
+
+The release top is that of 43c5f12, built in the release build folder from
+the stages above (each stage's inputs are content digests, so the stages
+that 43c5f12 shares with the earlier commits were taken as built). A
+rebuild of both partitions in a second folder at 43c5f12, whose stage
+scripts changed since their layouts were made, wrote byte-equal final DEF,
+GDS, netlists, abstracts, views and port tables.
+
+The top's whole run of 43c5f12 (14 jobs, 19:14 to 19:48, tool runs over
+32.8 min, the longest its func/SS and shift/SS timing audits at 12.1 and
+12.0 min):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 760 s
+   PASS  slack        36 of 36 items passed, 760 s
+   PASS  drc          3 of 3 items passed, 1782 s
+   PASS  faults       6 of 6 items passed, 186 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hvar_fru: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its figures: power 216.75 mW (goal at most 262), setup +0.6 ps, hold +7.2
+ps, lines 99.1% and branches 98.2%, mutants 27 of 30 and 15 of 20 in
+control, 35,519 synthesized cells, static drop 0.91%. The run of the top of
+1e23073, stopped once its slack and electrical items had failed, is the
+before of the threshold swap:
+
+.. code-block:: text
+
+   FAIL  electrical   (top of 1e23073: 5 pins over the 320 ps slew limit)
+   FAIL  slack        (top of 1e23073: setup -40.2 ps at 15 ends)
+
+The project's checks then ran on every level's sign-off parasitics
+(``make checks CHECK_SIGNOFF=build/signoff/``, by level). They passed the
+scan shift of every level (24 chains, 104,836 flops), the partitions' clock
+and area checks, the insertion (489.8 ps), core skew (70.3 ps slow, 66.9 ps
+fast), port register and channel figures, flat setup in every mode and
+corner (+0.6 ps at the slow corner) and flat hold at the slow corner and in
+the tester mode. They failed:
+
+.. code-block:: text
+
+   FAIL  u_context  mean mid arrival +21.7 ps against the top's, over 15.0            (slow)
+   FAIL  u_context  410 of 437 facing pairs over 20 ps, the worst +42.8 ps            (slow)
+   FAIL  u_context  mean mid arrival +31.1 ps against the top's, over 15.0            (fast)
+   FAIL  u_bank3    mean mid arrival +19.4 ps against the top's, over 15.0            (fast)
+   FAIL  u_bank3    100 of 1423 facing pairs over 20 ps, the worst +29.0 ps           (fast)
+   FAIL  hold: worst slack -4.3 ps at out_data[234], total -77.8 ps                   (func and shift, fast)
+   FAIL  hvar_fru: hold cells take 6.15% of the cell area, over the 5.19% of release 1.1
+
+and at the slow corner 22, 18, 134 and 2 facing pairs of u_bank0 to
+u_bank3. Each stands in ``signoff/pending`` with its cause as far as it was
+traced. The whole design holds 33,786 hold cells (limit 46,000), and SLVT
+cells are 11.9% of all cells. ``make handoff`` in the release build wrote
+the hand-off views from the same layouts, with parasitics that OpenROAD
+extracts as sign-off does.
+
+``make signoff`` of the final commit from a clean checkout was not run:
+the release build joined stages of several commits whose inputs the final
+commit leaves unchanged, as its stage digests show.
