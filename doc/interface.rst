@@ -408,7 +408,8 @@ A pulse is high for one cycle. A credit pulse returns one entry to the sender.
      - out
      - 1
      - Pulse a fragment that made its context slow by its end, oversize or in
-       conflict with the known total.
+       conflict with the known total. The top does not count it: its
+       oversize counter counts the banks' oversize records.
 
 Result stream
 -------------
@@ -675,6 +676,10 @@ is free and lists every outcome that you must accept.
    * - Same context
      - A fragment whose end conflicts with the known total
      - The context turns slow, ``ALERT_OVERSIZE``.
+   * - Same context
+     - A last fragment that ends before a stored granule
+     - The bank turns the context slow, ``ALERT_OVERSIZE``, and flushes the
+       stored runs whole.
    * - Same page
      - Beats of two contexts
      - Never: each page belongs to one context.

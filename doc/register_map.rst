@@ -300,8 +300,10 @@ Counters
        or dropped ones included).
    * - 10
      - 0x0034
-     - Fragments that made their context slow by their end, oversize or in
-       conflict with the known total.
+     - Oversize records raised by the banks: fragments that made their
+       context slow by their end, oversize or in conflict with the known
+       total, and last fragments that end before a stored granule. Counted
+       whether or not the alert mask lets the record out.
    * - 11
      - 0x0036
      - Stale commands.

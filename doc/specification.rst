@@ -58,11 +58,16 @@ fragment that breaks this rule conflicts with the total and turns its context
 slow with ``ALERT_OVERSIZE`` (see Allocation).
 
 The context compares each fragment's end with the total that it holds when
-the fragment is looked up. It keeps no record of where the stored fragments
-end, so a last fragment that arrives after stored fragments that reach past
-its end is taken as the total. That total stands, and the stored bytes past
-it are dropped without an alert, by the readout or by a flush of the run that
-crosses it.
+the fragment is looked up. A last fragment that arrives after stored
+fragments that reach past its end brings the total, and the bank, which keeps
+coverage, finds the conflict: the first normal beat that carries a total
+finds any stored granule past the total's last granule. The bank then turns
+the context slow itself, as on no room (see Slow path), with
+``ALERT_OVERSIZE``, flushes the stored runs whole, past the total, and passes
+that beat and every later beat of the context. Coverage is kept in granules,
+so stored bytes past the total inside the total's last granule are not seen:
+they come only from a middle fragment that ends inside that granule, which
+the unit does not check, and are dropped by the readout.
 
 The ingress sets the bytes of a fragment's last beat past the fragment's end
 to zero, so bus bytes never reach the pools. A fragment that ends inside a
@@ -438,7 +443,11 @@ Slow path
 
 A context is normal or slow. It is slow when the lookup says so
 (``result_slow``), when the bank runs out of free pages for it
-(``ALERT_NO_ROOM``, raised by the bank once a context), and after a release.
+(``ALERT_NO_ROOM``, raised by the bank once a context), when the bank finds
+stored granules past the total (``ALERT_OVERSIZE``, Units and encodings), and
+after a release. A context that the bank holds slow raises no further
+``ALERT_OVERSIZE``: a later fragment that the lookup turns slow for its end
+did not make the context slow, and the bank drops its alert.
 A beat that needs more new pages than are free finds no room, and none of it
 is stored.
 When a context turns slow, the bank flushes the granules that it stored as
@@ -465,8 +474,8 @@ on the last beat of a slow fragment whose context saw a byte difference.
 
 Nothing that entered the unit is dropped without an alert, except the stored
 copy that a policy gives up, a beat of a complete datagram (compared, then
-dropped), the stored bytes past a total that a later last fragment brought
-(Units and encodings) and the stored data lost in a core reset.
+dropped), stored bytes past the total inside the total's last granule (Units
+and encodings) and the stored data lost in a core reset.
 
 Overlap policies
 ================
@@ -892,11 +901,13 @@ coverage stage.
        that the pool stage leaves free, and send the beat two cycles later.
        Free every page, then raise ``event_valid``.
    * - Flush
-     - a slow beat of a context that was not slow, ``ALERT_NO_ROOM``, or a
-       ``RELEASE`` of an incomplete context
+     - a slow beat of a context that was not slow, ``ALERT_NO_ROOM``, stored
+       granules past the total, or a ``RELEASE`` of an incomplete context
      - Put the pending granule into the buffer. Send each covered run as a
-       slow fragment, one beat for each page that the run touches. Free each
-       page after its beats. Raise ``event_valid`` only for a ``RELEASE``.
+       slow fragment, one beat for each page that the run touches, ending at
+       the known total except for stored granules past the total, whose runs
+       go whole. Free each page after its beats. Raise ``event_valid`` only
+       for a ``RELEASE``.
    * - Report
      - a ``RELEASE`` of a slow context
      - Raise ``event_valid``.

@@ -951,7 +951,7 @@ module fru_bank
     .start_set(head_entry.set),
     .start_slot(head_side.slot),
     .start_key(head_key),
-    .start_total_known(head_entry.total_known),
+    .start_total_known(head_entry.total_known && !head_side.whole),
     .start_total_length(head_entry.total_length),
     .idle(job_idle),
     .accept(job_accept),

@@ -37,6 +37,7 @@ package fru_bank_pkg;
     logic [SLOT_W-1:0] slot;
     logic       cached;
     logic       pass_sop;
+    logic       whole;
     logic [7:0] page_low;
     logic [7:0] page_high;
     logic       push;

@@ -486,6 +486,14 @@ module fru_bank_rows
     complete = entry_total_known && (&(coverage_next | at_least(entry_total_last + 9'd1)));
   end
 
+  // Stored granules past the known total
+  // A last fragment that ends before granules stored earlier conflicts with
+  // them. The total reaches the bank with the last fragment's beats, so the
+  // first normal beat that carries it finds them.
+  logic past_total;
+
+  assign past_total = entry_total_known && (|(coverage & at_least(entry_total_last + 9'd1)));
+
   // Halves: the first granule of a beat when odd, the last when even
   logic       start_half;
   logic       start_partner;
@@ -571,7 +579,11 @@ module fru_bank_rows
         end
       end
     end else if (is_beat) begin
-      alert_command_valid = entry_first && entry_alert != 4'd0;
+      // A context that the bank already holds slow (no room, or stored
+      // granules past the total) was not made slow by this fragment, so its
+      // oversize alert is dropped
+      alert_command_valid = entry_first && entry_alert != 4'd0
+                            && !(entry_alert == ALERT_OVERSIZE && !entry_new && set_slow[entry_set]);
       // A complete datagram is compared even when the lookup already marks its way as releasing
       if (done && !entry_new) begin
         side.op = (|below_total) ? OP_COMPARE : OP_NONE;
@@ -584,6 +596,17 @@ module fru_bank_rows
           flush = 1'b1;
           to_slow = 1'b1;
         end
+      end else if (past_total) begin
+        // Turn slow as on no room, and flush the stored runs whole, past
+        // the total
+        side.op = OP_PASS;
+        side.job = JOB_FLUSH;
+        side.whole = 1'b1;
+        flush = 1'b1;
+        to_slow = 1'b1;
+        alert_command_valid = 1'b1;
+        alert_command_type = ALERT_OVERSIZE;
+        side.pass_sop = 1'b1;
       end else if (no_room) begin
         side.op = OP_PASS;
         side.job = entry_new ? JOB_NONE : JOB_FLUSH;

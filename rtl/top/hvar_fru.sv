@@ -143,6 +143,9 @@ module hvar_fru import fru_pkg::*; #(
   logic [63:0]          cfg_policy_rdata;
   logic                 stat_timeouts;
   logic                 stat_set_full;
+  // The oversize counter counts the banks' oversize records, which also
+  // cover the contexts that a bank turns slow for stored granules past the
+  // total; the context's own pulse is left unread.
   logic                 stat_oversize;
 
   // Bank partition ports
@@ -398,6 +401,7 @@ module hvar_fru import fru_pkg::*; #(
   logic       alert_sent;
   logic [2:0] alerts_dropped;
   logic [2:0] no_room_alerts;
+  logic [2:0] oversize_alerts;
 
   hvar_fru_alerts u_alerts (
     .clk(clk),
@@ -413,7 +417,8 @@ module hvar_fru import fru_pkg::*; #(
     .alert_data(alert_data),
     .alert_sent(alert_sent),
     .alerts_dropped(alerts_dropped),
-    .no_room_alerts(no_room_alerts)
+    .no_room_alerts(no_room_alerts),
+    .oversize_alerts(oversize_alerts)
   );
 
   // Register the partitions' statistics
@@ -428,7 +433,6 @@ module hvar_fru import fru_pkg::*; #(
   logic [3:0]       latency_max_next;
   logic             timeouts_q;
   logic             set_full_q;
-  logic             oversize_q;
 
   always_ff @(posedge clk) begin
     verdict_valid_q <= verdict_valid;
@@ -438,7 +442,6 @@ module hvar_fru import fru_pkg::*; #(
     slow_q <= stat_slow;
     timeouts_q <= stat_timeouts;
     set_full_q <= stat_set_full;
-    oversize_q <= stat_oversize;
     for (int b = 0; b < BANKS; b++) begin
       latency_q[b] <= stat_latency_max[b];
     end
@@ -487,7 +490,8 @@ module hvar_fru import fru_pkg::*; #(
     increment[7] = 3'(timeouts_q);
     increment[8] = 3'(set_full_q);
     increment[9] = no_room_alerts;
-    increment[10] = 3'(oversize_q);
+    // Oversize records as the banks raise them
+    increment[10] = oversize_alerts;
     increment[11] = ones(stale_q);
     increment[12] = 3'(cut_valid);
     increment[13] = ones(overlap_beats);

@@ -19,7 +19,8 @@ module hvar_fru_alerts import fru_pkg::*; (
 
   output logic             alert_sent,
   output logic [2:0]       alerts_dropped,
-  output logic [2:0]       no_room_alerts
+  output logic [2:0]       no_room_alerts,
+  output logic [2:0]       oversize_alerts
 );
 
   localparam int SOURCES = BANKS + 1;
@@ -118,15 +119,18 @@ module hvar_fru_alerts import fru_pkg::*; (
   logic [SOURCES-1:0] drop_q;
   logic [2:0]         drop_sum;
   logic [2:0]         no_room_sum;
+  logic [2:0]         oversize_sum;
 
   always_comb begin
     drop_sum = '0;
     no_room_sum = '0;
+    oversize_sum = '0;
     for (int s = 0; s < SOURCES; s++) begin
       drop_sum = drop_sum + 3'(drop_q[s]);
     end
     for (int b = 0; b < BANKS; b++) begin
       no_room_sum = no_room_sum + 3'(bank_valid_q[b] && bank_record_q[b][63:60] == ALERT_NO_ROOM);
+      oversize_sum = oversize_sum + 3'(bank_valid_q[b] && bank_record_q[b][63:60] == ALERT_OVERSIZE);
     end
   end
 
@@ -175,6 +179,7 @@ module hvar_fru_alerts import fru_pkg::*; (
       drop_q <= '0;
       alerts_dropped <= '0;
       no_room_alerts <= '0;
+      oversize_alerts <= '0;
     end else begin
       hold_valid <= capture | (hold_valid & ~moving);
       if (out_load) begin
@@ -185,6 +190,7 @@ module hvar_fru_alerts import fru_pkg::*; (
       drop_q <= drop;
       alerts_dropped <= drop_sum;
       no_room_alerts <= no_room_sum;
+      oversize_alerts <= oversize_sum;
     end
   end
 
