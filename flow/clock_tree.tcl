@@ -41,6 +41,10 @@ if {[llength $partitions] > 0} {
     clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
       -max_skew $clock_max_skew -apply_ndr none
   }
+  if {[llength $top_tree_delay_more]} {
+    set more [delay_top_tree_for_trunks $trunks $facing {*}$top_tree_delay_more]
+    puts "Partition clocks: $more more buffers ahead of the top's tree"
+  }
   balance_partition_clocks $trunks $facing
   hold_partition_clocks
 }

@@ -92,7 +92,7 @@ proc delay_top_tree {masters} {
   set net [[$block findBTerm clk] getNet]
   set roots {}
   foreach term [$net getITerms] {
-    if {[$term getIoType] eq "INPUT"} {
+    if {[$term getIoType] eq "INPUT" && ![string match clkbuf_partition_* [[$term getInst] getName]]} {
       lappend roots [$term getInst]
     }
   }
@@ -105,7 +105,10 @@ proc delay_top_tree {masters} {
     set input [$cell findITerm A]
     set feed [$input getNet]
     $input disconnect
-    set index [llength $added]
+    set index 0
+    while {[$block findInst clkbuf_top_delay_$index] ne "NULL"} {
+      incr index
+    }
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_top_delay_$index]
     set output [odb::dbNet_create $block clknet_top_delay_$index]
     $output setSigType CLOCK
@@ -371,20 +374,9 @@ proc partition_port_mean {master corner} {
 # here, and a trunk near the port does not, so each pin aims later by the
 # tree's growth, and earlier by its own growth where the settings give one.
 proc balance_partition_clocks {trunks facing} {
-  global partition_tap_reach partition_tree_growth partition_pin_growth
-  set tapped {}
-  dict for {name registers} $facing {
-    foreach register $registers {
-      dict set tapped $register 1
-    }
-  }
-
+  global partition_tap_reach
   # Time the top's tree and the tap trees
-  estimate_parasitics -placement
-  set means {}
-  foreach corner {slow fast} {
-    lappend means [register_mean_latency {} $tapped $corner]
-  }
+  set means [top_means $facing]
   puts [format "Partition clocks: top registers of clk at %.1f ps mean, %.1f fast, taps left out" {*}$means]
   set trees {}
   foreach trunk $trunks {
@@ -404,15 +396,7 @@ proc balance_partition_clocks {trunks facing} {
   foreach trunk $trunks {
     lassign $trunk inst last tap_cell
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set insertion [list [partition_port_mean $master slow] [partition_port_mean $master fast]]
-    set pin_growth {0.0 0.0}
-    if {[dict exists $partition_pin_growth $name]} {
-      set pin_growth [dict get $partition_pin_growth $name]
-    }
-    set targets [lmap mean $means value $insertion growth $partition_tree_growth pin $pin_growth {
-      expr {$mean + $growth - $value - $pin}
-    }]
+    set targets [pin_targets $inst $means]
     set pin [get_pins $name/clk]
     set start [offsets_at $pin $targets]
     lassign [pad_branch $last [list offsets_at $pin $targets]] offsets pads
@@ -430,6 +414,70 @@ proc balance_partition_clocks {trunks facing} {
     lassign [pad_branch $tap_cell [list offsets_at $input $tap_targets $tree]] offsets pads
     puts [format "Partition clocks: %s tap of %d registers %+.1f ps from its target, %+.1f fast (%+.1f, %+.1f unpadded), %d pads" \
       $name $count {*}$offsets {*}$start $pads]
+  }
+}
+
+# Mean latency of the top's registers of clk at the slow and fast corners,
+# with the registers on the taps left out
+proc top_means {facing} {
+  set tapped {}
+  dict for {name registers} $facing {
+    foreach register $registers {
+      dict set tapped $register 1
+    }
+  }
+  estimate_parasitics -placement
+  set means {}
+  foreach corner {slow fast} {
+    lappend means [register_mean_latency {} $tapped $corner]
+  }
+  return $means
+}
+
+# Targets of a partition's clock pin at the slow and fast corners
+proc pin_targets {inst means} {
+  global partition_tree_growth partition_pin_growth
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set insertion [list [partition_port_mean $master slow] [partition_port_mean $master fast]]
+  set pin_growth {0.0 0.0}
+  if {[dict exists $partition_pin_growth $name]} {
+    set pin_growth [dict get $partition_pin_growth $name]
+  }
+  return [lmap mean $means value $insertion growth $partition_tree_growth pin $pin_growth {
+    expr {$mean + $growth - $value - $pin}
+  }]
+}
+
+# Delay the top's tree further while a trunk reaches its pin late unpadded
+# Pads only add delay, so a trunk that is late stays late, as the context
+# partition's did by 23 ps at both corners when its port registers came out
+# 25.7 ps later than in an earlier layout (release 1.3, pending items of the
+# flat clock check). Each buffer ahead of the top's tree moves every target
+# later by its delay. A trunk counts as late when the mean of its two
+# corners' offsets is over the given bound. Returns the number of buffers
+# added.
+proc delay_top_tree_for_trunks {trunks facing master limit bound} {
+  set added 0
+  while {1} {
+    set means [top_means $facing]
+    set latest ""
+    set late_name ""
+    foreach trunk $trunks {
+      set inst [lindex $trunk 0]
+      set offsets [offsets_at [get_pins [$inst getName]/clk] [pin_targets $inst $means]]
+      set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$latest eq "" || $mean > $latest} {
+        set latest $mean
+        set late_name [$inst getName]
+      }
+    }
+    puts [format "Partition clocks: latest trunk %s at %+.1f ps over its target, mean of the corners" $late_name $latest]
+    if {$latest <= $bound || $added >= $limit} {
+      return $added
+    }
+    delay_top_tree [list $master]
+    incr added
   }
 }
 

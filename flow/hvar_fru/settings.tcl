@@ -109,6 +109,11 @@ set partition_trunk_buffer BUFx16f_ASAP7_75t_SL
 # and T3, run record "Power and area of release 1.1", Clock and hold trials
 # of release 1.2).
 set top_tree_delay {BUFx2_ASAP7_75t_L}
+# Further buffers of that kind, at most the count given, go ahead of the top's
+# tree while a trunk's unpadded offset from its target, the mean of the two
+# corners in ps, is over the bound: about half the mean delay of one buffer,
+# so that a buffer is added only where it brings the trunk nearer.
+set top_tree_delay_more {BUFx2_ASAP7_75t_L 2 7.0}
 set partition_tap_buffer BUFx12f_ASAP7_75t_L
 set partition_pad_buffer BUFx2_ASAP7_75t_L
 set partition_pad_limit 16
