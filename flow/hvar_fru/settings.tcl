@@ -142,8 +142,11 @@ set partition_tree_growth {9.0 4.0}
 # least width, so each pin comes out this much later (negative: earlier)
 # after extraction than there, in ps at the slow and fast corners. Each pin
 # aims that much earlier.
-# Measured in trial H2, for which the record names no commit (run record
-# "Partition clock plan", Wide trunks, committed with H5 as 9e7d3b8). If a
+# First measured in trial H2 (run record "Partition clock plan", Wide
+# trunks); each figure here is that one plus what was still left in the
+# layout of ce0e9ae: the partition's mean register offset from the top's in
+# the flat clock check on sign-off's parasitics, less the offset of its pin
+# at the tree in the clock tree log (run record "Release 1.4"). If a
 # changed layout moves it, the flat clock check (scripts/clock_report.tcl)
 # fails a partition mean more than 15 ps off the top's or a facing pair
 # over 20 ps.
@@ -153,11 +156,11 @@ set partition_tree_growth {9.0 4.0}
 set partition_table_derate 1.05
 
 set partition_pin_growth {
-  u_context {-16.4 -22.6}
-  u_bank0 {6.5 -0.2}
-  u_bank1 {4.6 2.3}
-  u_bank2 {0.1 -3.9}
-  u_bank3 {-10.6 -17.6}
+  u_context {-15.4 -14.0}
+  u_bank0 {-8.4 -10.5}
+  u_bank1 {-7.7 -10.3}
+  u_bank2 {-5.6 -8.1}
+  u_bank3 {-8.8 -10.6}
 }
 
 # Registers of the top on the partitions' taps
