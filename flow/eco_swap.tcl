@@ -39,12 +39,26 @@ proc swap_cell {pin} {
 # Swap the cells of every late path and the drivers of nets over the slew limit
 # The routed repair left a few paths late once its new wires were routed, and
 # a few pins over the slew limit; both are closed here without new wires.
+# Paths to output ports are swapped up to the routed repair's setup margin
+# (ps), which the repair does not always reach. The output budgets count
+# from the register nearest the mean clock arrival, which the flat check
+# takes over every level and the flow over the top's registers alone: on
+# the top of c11ff90 the repair left seven outputs at +21.0 to +31.3 ps, and
+# the flat check, whose reference stood 22.9 ps before the flow's at the
+# slow corner, put four of them short by up to 1.9 ps (run record "Release
+# 1.4").
 set swapped {}
 if {![info exists swap_rounds]} {
   set swap_rounds 3
 }
+if {![info exists swap_output_margin]} {
+  set swap_output_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
+}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+  if {$swap_output_margin > 0.0} {
+    set paths [concat $paths [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_output_margin]]
+  }
   sta::with_output_to_variable violators {report_check_types -max_slew -violators}
   set slew_pins [regexp -all -inline -line {^\S+/\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $violators]
   if {[llength $paths] == 0 && [llength $slew_pins] == 0} {
@@ -68,7 +82,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       swap_cell $driver
     }
   }
-  puts "Threshold swap: round $round, [llength $paths] late ends, [llength $slew_pins] pins over the slew limit, [expr {[dict size $swapped] - $before}] cells swapped"
+  puts "Threshold swap: round $round, [llength $paths] late ends or outputs under the margin, [llength $slew_pins] pins over the slew limit, [expr {[dict size $swapped] - $before}] cells swapped"
   if {[dict size $swapped] == $before} {
     break
   }
