@@ -209,3 +209,32 @@ pool's check that no job beat lands behind a held slow beat once reset has
 been held, because sign-off's gate-level runs start from random register
 values. Synthesis of 7d57175 wrote netlists byte-equal to those of 845e610
 at every level.
+
+Changes of release 1.4
+----------------------
+
+Release 1.4 mends the last case of the conflicting totals of release 1.2: a
+last fragment that arrives after stored fragments reaching past its end. The
+change has a testbench run that fails on the RTL of release 1.3 and passes
+on the change; the commit message gives the failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Testbench run
+   * - 9817f83
+     - A bank's coverage stage finds stored granules past the total's last
+       granule on the first normal beat that carries the total, turns the
+       context slow itself with ``ALERT_OVERSIZE``, flushes the stored runs
+       whole and passes the beat; a context that the bank holds slow drops
+       a later fragment's oversize alert; the top's oversize counter counts
+       the banks' oversize records.
+     - ``slow`` (on release 1.3, 21 errors: datagrams of 56, 104 and 310
+       bytes delivered complete, with the stored bytes past them dropped
+       and no alert)
+
+The context partition's RTL is that of release 1.3, and its layout at
+ce0e9ae is byte-equal to release 1.3's (``6_final.def``, netlist, abstract
+and timing views). The bank partitions and the top are laid out again.
