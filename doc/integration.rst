@@ -60,24 +60,25 @@ corner.
      - Slow corner
      - Fast corner
    * - Mean arrival of the top's ``clk`` registers
-     - 419.3 ps
-     - 252.5 ps
+     - 455.9 ps
+     - 274.2 ps
    * - Top's ``clk`` port registers, from that mean
-     - -19.7 to +14.7 ps
-     - -12.0 to +9.7 ps
+     - -14.7 to +24.2 ps
+     - -13.8 to +16.6 ps
    * - Mean arrival of the ``ring_clk`` registers
-     - 208.7 ps
-     - 126.9 ps
+     - 228.2 ps
+     - 141.3 ps
    * - ``ring_clk`` port registers, from that mean
-     - -1.0 to +10.8 ps
-     - -1.5 to +8.8 ps
+     - -1.4 to +8.5 ps
+     - -3.0 to +2.5 ps
 
-The figures come from the project's flat clock check of the release 1.3
-layouts (top of commit 43c5f12) on the parasitics of each level's whole
+The figures come from the project's flat clock check of the release 1.4
+layouts (top of commit 5655226) on the parasitics of each level's whole
 sign-off run, and take the mean of early and late arrival with the derates
-applied; the typical corner was not measured. The insertion delay of every
-flop and SRAM clock pin is at most 489.8 ps at the slow corner with the late
-derate, and the core skew over all levels is 70.3 ps.
+applied. The typical corner was not measured. The insertion delay of every
+flop and SRAM clock pin is at most 514.6 ps at the slow corner with the late
+derate, and the core skew over all levels is 72.1 ps at the slow corner and
+54.3 ps at the fast corner.
 
 Resets
 ======

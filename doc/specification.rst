@@ -65,9 +65,9 @@ finds any stored granule past the total's last granule. The bank then turns
 the context slow itself, as on no room (see Slow path), with
 ``ALERT_OVERSIZE``, flushes the stored runs whole, past the total, and passes
 that beat and every later beat of the context. Coverage is kept in granules,
-so stored bytes past the total inside the total's last granule are not seen:
-they come only from a middle fragment that ends inside that granule, which
-the unit does not check, and are dropped by the readout.
+so stored bytes past the total inside the total's last granule are not seen.
+They come from a fragment stored before the total was known that reaches
+past the total inside that granule, and the readout drops them.
 
 The ingress sets the bytes of a fragment's last beat past the fragment's end
 to zero, so bus bytes never reach the pools. A fragment that ends inside a
