@@ -14,8 +14,13 @@ BENCH_FILES = $(RTL_hvar_fru) $(BENCH_MODELS) model/fru_ref_model.sv tb/fru_tb_p
 BENCH_DATA := tests/cases/policy_cases.txt
 
 # Runs, named by their +test= plusarg
-BENCH_RUNS := workload policy slow release lookup core_reset ring_reset ring egress pool cut rate framing jobs rows late_pass random
+BENCH_RUNS := workload policy slow release lookup core_reset ring_reset ring egress pool cut rate framing jobs rows late_pass refetch_flush held_pass random
 bench_args = +test=$(1) $(if $(filter random,$(1)),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD_NS)
+
+# Runs that go on past a failed assertion of the design, so that each of
+# their cases still reports what a stopped bank kept back. The loop fails
+# such a run all the same, on its %Error line.
+BENCH_PAST_ASSERTIONS := held_pass
 
 # The four-state run after reset
 XCHECK_RUN := core_reset
@@ -23,7 +28,7 @@ XCHECK_RUN := core_reset
 # Simulator commands
 VERILATOR_BUILD = $(VERILATOR) --binary --timing --top-module hvar_fru_tb -j $(BENCH_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Mdir $(1) -o sim -f $(2)
-VERILATOR_RUN = $(1)/sim
+VERILATOR_RUN = $(1)/sim $$(case " $(BENCH_PAST_ASSERTIONS) " in (*" $$run "*) echo +verilator+error+limit+1000 ;; esac)
 
 # Run each of $(3) with command $(2), logs in $(1); pass on a last line
 # BENCH PASS with no failure or error line before it
@@ -37,7 +42,7 @@ define bench_loop
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$run.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|%Error|^ERROR' $(1)/$$run.log; then \
 	    result=PASS; else result=FAIL; failed="$$failed $$run"; fi; \
-	  printf '%-12s %-5s %6.1f s\n' $$run $$result $$seconds; \
+	  printf '%-14s %-5s %6.1f s\n' $$run $$result $$seconds; \
 	  grep -E '^FIGURE ' $(1)/$$run.log || true; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
