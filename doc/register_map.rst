@@ -355,8 +355,8 @@ out.
      - ``ring`` writes 0xFFFF and reads 0x000F. ``core_reset`` reads 4 back.
      -
    * - ``ROOM_LOW``
-     - ``slow`` and ``ring_reset`` write it. ``ring_reset`` reads the
-       default after a ring reset.
+     - ``slow``, ``held_pass`` and ``ring_reset`` write it. ``ring_reset``
+       reads the default after a ring reset.
      - A written value is never read back.
    * - ``ALERT_MASK``
      - ``ring`` writes 0x00FC and 0x00FE. ``ring_reset`` reads the default
@@ -393,7 +393,8 @@ out.
      -
    * - ``BANK_FREE0`` to ``BANK_FREE3``
      - Read as 256 while the pools settle at the end of a run.
-     - A count below 256 is never compared.
+       ``held_pass`` reads 0 in the bank that it has filled.
+     - No count between 0 and 256 is compared.
 
 The read-only registers cannot be written, and the testbench checks that a
 write to ``ID`` changes nothing. A write to an unmapped address, and a write

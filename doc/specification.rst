@@ -753,9 +753,12 @@ arrival order is empty, which is decided a cycle ahead. Once a beat that is
 not its fragment's last has passed slow, nothing of another context takes the
 stage before the fragment's next beat, which goes ahead of the arrival order
 if it is parked. A beat of a slow context holds the stage so from the cycle
-in which it is taken; a beat that turns to pass only in the pool stage (no
-room, or a row that a readout cleared) does from the cycle after, so one
-command of the arrival order can come between it and the next beat.
+in which it is taken. A parked beat that turns to pass only at the coverage
+stage (no room, stored granules past the total, or a row that a readout
+cleared) does so from the cycle after. The command of another context that
+has reached the stage in that cycle is parked behind the fragment's parked
+beats (a ``CMD_PASS``, which never parks, waits at the stage), and its
+verdict is then that of a parked beat.
 Parked commands hold their queue entries, so the command credits slow the
 arrival order down while commands are parked, and the parked list is served
 in the cycles that this leaves free.

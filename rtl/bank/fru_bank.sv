@@ -540,6 +540,14 @@ module fru_bank
     end
   end
 
+  // Command of another context while the fragment is open
+  // A parked beat that turns to pass only at the stage has already let the
+  // next head of the arrival order in. That command parks, or waits if it
+  // cannot park, so that the fragment's next parked beat takes the stage.
+  logic cover_foreign;
+
+  assign cover_foreign = open_pass && cover_entry.set != open_set;
+
   // Register the stage's command itself
   // The stage's take and park decide late, so the next command is formed for
   // each of the three outcomes (wait, park, take) from the heads' next values,
@@ -856,6 +864,7 @@ module fru_bank
     .entry_taken(cover_taken),
     .entry_side(cover_side),
     .entry_parked(select_miss),
+    .entry_foreign(cover_foreign),
     .main_valid(main_valid),
     .main_set(main_entry.set),
     .main_park(main_park),

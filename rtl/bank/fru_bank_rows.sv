@@ -30,6 +30,7 @@ module fru_bank_rows
   output side_t          entry_side,
 
   input  logic           entry_parked,
+  input  logic           entry_foreign,
 
   // Head of the arrival order, taken at once or parked until its row is fetched
   input  logic           main_valid,
@@ -168,16 +169,27 @@ module fru_bank_rows
   end
 
   // Pending granule of the context's evicted row, still held for its slot
+  // The row that a refetch replaces in this cycle counts too: its pending
+  // granule is moved to row_push only at the end of the cycle, after a flush
+  // at the stage has read the pool.
   logic              deferred;
   logic [SLOT_W-1:0] deferred_slot;
+  logic              deferred_partner;
 
   always_comb begin
     deferred = 1'b0;
     deferred_slot = '0;
+    deferred_partner = 1'b0;
     for (int k = 0; k < ROWS; k++) begin
       if (row_push[k] && row_push_set[k] == entry_set) begin
         deferred = 1'b1;
         deferred_slot = SLOT_W'(k);
+        deferred_partner = row_push_partner[k];
+      end else if (!row_push[k] && fetch_busy && fetch_slot == SLOT_W'(k) && row_valid[k]
+                   && row_pending_valid[k] && row_set[k] == entry_set) begin
+        deferred = 1'b1;
+        deferred_slot = SLOT_W'(k);
+        deferred_partner = row_pending_partner[k];
       end
     end
   end
@@ -652,7 +664,7 @@ module fru_bank_rows
     if (flush && !hit && deferred) begin
       side.slot = deferred_slot;
       slot_push = 1'b1;
-      slot_push_partner = row_push_partner[row_slot(deferred_slot)];
+      slot_push_partner = deferred_partner;
     end
     side.push = ((write_row || flush) && slot_push) || own_push;
     side.push_partner = slot_push ? slot_push_partner : own_push_partner;
@@ -675,10 +687,11 @@ module fru_bank_rows
   end
 
   // The command leaves the coverage stage when its row, pages and alert room are there
-  // The head of the arrival order parks when it needs a row that is not cached or a command of its
-  // context is parked already
-  assign main_park = entry_valid && !entry_parked && entry_kind != CMD_PASS && (behind || (needs_row && !hit));
-  assign take = entry_valid && !main_park && !(new_row && !hit && row_valid[row_slot(victim_slot)] && fetch_busy)
+  // The head of the arrival order parks when it needs a row that is not cached, a command of its
+  // context is parked already, or a fragment of another context that passes is open
+  assign main_park = entry_valid && !entry_parked && entry_kind != CMD_PASS
+                     && (behind || (needs_row && !hit) || entry_foreign);
+  assign take = entry_valid && !entry_foreign && !main_park && !(new_row && !hit && row_valid[row_slot(victim_slot)] && fetch_busy)
                 && row_ready && !(normal && page_short) && alert_need <= alert_room;
   assign entry_taken = take;
   assign take_count = (take && normal) ? alloc_count : 2'd0;
