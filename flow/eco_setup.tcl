@@ -2,6 +2,7 @@
 
 source flow/load_corners.tcl
 source flow/summary.tcl
+source flow/route_repair.tcl
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -151,9 +152,7 @@ foreach inst $touched {
 puts "Routed ECO: $opened nets opened"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-set report [open $reports/5_4_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
+set violations [repair_route $reports/5_4_route_drc.rpt $route_repair_rounds $route_repair_margin $route_time_limit]
 
 # Fill again and time the result
 filler_placement $filler_cells
