@@ -144,9 +144,10 @@ set partition_tree_growth {9.0 4.0}
 # aims that much earlier.
 # First measured in trial H2 (run record "Partition clock plan", Wide
 # trunks); each figure here is that one plus what was still left in the
-# layout of ce0e9ae: the partition's mean register offset from the top's in
-# the flat clock check on sign-off's parasitics, less the offset of its pin
-# at the tree in the clock tree log (run record "Release 1.4"). If a
+# layouts of ce0e9ae and da0802a: the partition's mean register offset from
+# the top's in the flat clock check on sign-off's parasitics, less the
+# offset of its pin at the tree in the clock tree log (run records "Release
+# 1.4" and "Release 1.5"). If a
 # changed layout moves it, the flat clock check (scripts/clock_report.tcl)
 # fails a partition mean more than 15 ps off the top's or a facing pair
 # over 20 ps.
@@ -156,11 +157,11 @@ set partition_tree_growth {9.0 4.0}
 set partition_table_derate 1.05
 
 set partition_pin_growth {
-  u_context {-15.4 -14.0}
-  u_bank0 {-8.4 -10.5}
-  u_bank1 {-7.7 -10.3}
-  u_bank2 {-5.6 -8.1}
-  u_bank3 {-8.8 -10.6}
+  u_context {-27.0 -21.1}
+  u_bank0 {-29.3 -23.5}
+  u_bank1 {-29.7 -23.9}
+  u_bank2 {-34.5 -27.7}
+  u_bank3 {-30.8 -24.5}
 }
 
 # Registers of the top on the partitions' taps
