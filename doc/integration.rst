@@ -60,25 +60,25 @@ corner.
      - Slow corner
      - Fast corner
    * - Mean arrival of the top's ``clk`` registers
-     - 455.9 ps
-     - 274.2 ps
+     - 454.2 ps
+     - 279.5 ps
    * - Top's ``clk`` port registers, from that mean
-     - -14.7 to +24.2 ps
-     - -13.8 to +16.6 ps
+     - -14.7 to +8.9 ps
+     - -8.4 to +7.2 ps
    * - Mean arrival of the ``ring_clk`` registers
-     - 228.2 ps
-     - 141.3 ps
+     - 206.7 ps
+     - 130.2 ps
    * - ``ring_clk`` port registers, from that mean
-     - -1.4 to +8.5 ps
-     - -3.0 to +2.5 ps
+     - -0.5 to +5.9 ps
+     - -2.0 to +5.1 ps
 
-The figures come from the project's flat clock check of the release 1.4
-layouts (top of commit 5655226) on the parasitics of each level's whole
+The figures come from the project's flat clock check of the release 1.5
+layouts (top of commit de9775a) on the parasitics of each level's whole
 sign-off run, and take the mean of early and late arrival with the derates
 applied. The typical corner was not measured. The insertion delay of every
-flop and SRAM clock pin is at most 514.6 ps at the slow corner with the late
-derate, and the core skew over all levels is 72.1 ps at the slow corner and
-54.3 ps at the fast corner.
+flop and SRAM clock pin is at most 519.4 ps at the slow corner with the late
+derate, and the core skew over all levels is 73.9 ps at the slow corner and
+48.3 ps at the fast corner.
 
 Resets
 ======

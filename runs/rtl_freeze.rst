@@ -238,3 +238,41 @@ on the change; the commit message gives the failures.
 The context partition's RTL is that of release 1.3, and its layout at
 ce0e9ae is byte-equal to release 1.3's (``6_final.def``, netlist, abstract
 and timing views). The bank partitions and the top are laid out again.
+
+Changes of release 1.5
+----------------------
+
+Release 1.5 mends two defects of the bank that runs at the top-level ports
+of release 1.4 found. Each change has a testbench run, added in 240648a,
+that fails on the RTL of release 1.4 and passes on the change; the commit
+message gives the failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Testbench run
+   * - 33f7fad
+     - A flush at the coverage stage finds the pending granule of its
+       context's row while a refetch replaces that row in the same cycle,
+       and puts it into the buffer before it reads the pool.
+     - ``refetch_flush`` (on release 1.4, 18 errors: a flushed run with
+       bytes of the pool's earlier contents, and a later datagram's bytes
+       wrong on the freed pages)
+   * - 33f7fad
+     - While a fragment that passes is open at a bank's coverage stage, a
+       command of another context parks behind the fragment's parked
+       beats (a ``CMD_PASS`` waits at the stage), so that a flush or
+       readout never comes between the fragment's beats.
+     - ``held_pass`` (on release 1.4, 8 errors: banks that stopped for
+       good, with the bank's assertion that a passing fragment's beats
+       stay together)
+
+A first form of the second change held the command at the stage instead of
+parking it. It kept a beat that was not parked waiting behind a five-beat
+fragment, 10 cycles against the verdict limit of 6, and ``held_pass``
+failed on it; the parked command's verdict has no bound of its own.
+
+The context partition's RTL is that of release 1.3. The banks and the top
+are laid out again.

@@ -32,19 +32,19 @@ fru_context,wire_length_um,277591
 hvar_fru,bench_egress_beats_per_kcycle,941
 hvar_fru,bench_ingress_beats_per_kcycle,984
 hvar_fru,bench_verdict_latency_cycles,2
-hvar_fru,cell_area_um2,10680.9
+hvar_fru,cell_area_um2,10812
 hvar_fru,core_area_um2,174498
 hvar_fru,die_area_um2,176418
 hvar_fru,excepted_endpoints,2780
 hvar_fru,exceptions,14
-hvar_fru,hold_slack_ns,0.002979
+hvar_fru,hold_slack_ns,0.007183
 hvar_fru,max_delays_ns,10.853
 hvar_fru,period_ns,0.853
-hvar_fru,power_mw,214.797
-hvar_fru,setup_slack_ns,0.023055
+hvar_fru,power_mw,217.033
+hvar_fru,setup_slack_ns,0.002237
 hvar_fru,synth_cells,35873
 hvar_fru,timed_endpoints,79182
-hvar_fru,wire_length_um,1.25001e+06
+hvar_fru,wire_length_um,1.38793e+06
 hvar_fru_eco,bench_egress_beats_per_kcycle,914
 hvar_fru_eco,bench_ingress_beats_per_kcycle,955
 hvar_fru_eco,bench_verdict_latency_cycles,2
