@@ -14,7 +14,7 @@ BENCH_FILES = $(RTL_hvar_fru) $(BENCH_MODELS) model/fru_ref_model.sv tb/fru_tb_p
 BENCH_DATA := tests/cases/policy_cases.txt
 
 # Runs, named by their +test= plusarg
-BENCH_RUNS := workload policy slow release lookup core_reset ring_reset ring egress pool cut rate framing jobs rows late_pass refetch_flush held_pass random
+BENCH_RUNS := workload policy slow release lookup core_reset ring_reset ring egress pool cut rate framing jobs rows late_pass refetch_flush held_pass behind_pass random
 bench_args = +test=$(1) $(if $(filter random,$(1)),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD_NS)
 
 # Runs that go on past a failed assertion of the design, so that each of
