@@ -749,19 +749,24 @@ The head of the parked list fetches its row. In the first cycle the coverage
 and page-table RAMs are read at its set. In the second the victim row is
 written back and the fetched row is loaded, and from the third the command
 can take the stage. A parked command takes the stage in a cycle in which the
-arrival order is empty, which is decided a cycle ahead. Once a beat that is
-not its fragment's last has passed slow, nothing of another context takes the
-stage before the fragment's next beat, which goes ahead of the arrival order
-if it is parked. A beat of a slow context holds the stage so from the cycle
-in which it is taken. A parked beat that turns to pass only at the coverage
-stage (no room, stored granules past the total, or a row that a readout
-cleared) does so from the cycle after. The command of another context that
-has reached the stage in that cycle is parked behind the fragment's parked
-beats (a ``CMD_PASS``, which never parks, waits at the stage), and its
-verdict is then that of a parked beat.
-Parked commands hold their queue entries, so the command credits slow the
-arrival order down while commands are parked, and the parked list is served
-in the cycles that this leaves free.
+arrival order is empty, which is decided a cycle ahead.
+
+The beats of a fragment that passes follow each other in the pool order with
+nothing of another context between them, because the pool stage holds the
+job engine's page reads while such a fragment is open (see Jobs: readout,
+flush and report), so that a flush or a readout between its beats would wait
+for good. The stage knows whether a beat passes only at the end of the cycle
+that takes it, and a parked beat of the fragment waits for the arrival order
+to empty like any parked command, so commands of other contexts can take the
+stage while the fragment is open. They are taken as usual, with their verdicts, but held at
+the tail of the pool order: each later beat of the open fragment goes in
+front of them, and the pool stage starts none of them until the fragment's
+last beat has been taken. A held command that opens a passing fragment of
+its own makes that fragment the open one.
+
+Parked and held commands hold their queue entries, so the command credits
+slow the arrival order down while commands are parked or held, and the
+parked list is served in the cycles that this leaves free.
 
 The victim is an empty row if there is one, then a row that neither the head
 of the arrival order nor a parked command uses, then the least recently used

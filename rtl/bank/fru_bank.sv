@@ -303,6 +303,35 @@ module fru_bank
   logic [INDEX_W-1:0] pool_read;
   logic [INDEX_W-1:0] pool_write;
   logic [INDEX_W:0]   pool_count;
+  logic [INDEX_W:0]   pool_ready;
+
+  // Place of the taken command in the pool order
+  // A beat of the open passing fragment goes in front of the commands held
+  // behind it (see the open fragment below), the others at the tail.
+  logic [INDEX_W:0]         held_count;
+  logic                     pool_inserts;
+  logic [INDEX_W-1:0]       pool_place;
+  logic [QUEUE_ENTRIES-1:0] pool_behind;
+
+  always_comb begin
+    pool_place = pool_write;
+    for (int h = 1; h < QUEUE_ENTRIES; h++) begin
+      if (pool_inserts && held_count == (INDEX_W + 1)'(h)) begin
+        pool_place = INDEX_W'((int'(pool_write) + QUEUE_ENTRIES - h) % QUEUE_ENTRIES);
+      end
+    end
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      pool_behind[i] = 1'b0;
+      for (int d = 1; d < QUEUE_ENTRIES; d++) begin
+        if (d <= int'(held_count) && i == (int'(pool_place) + d) % QUEUE_ENTRIES) begin
+          pool_behind[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The pool stage starts no held command
+  assign pool_ready = pool_count - held_count;
 
   // Entry numbers at the head of each list
   logic [INDEX_W-1:0] main_index;
@@ -356,8 +385,14 @@ module fru_bank
       miss_count <= miss_count + (INDEX_W + 1)'(main_park) - (INDEX_W + 1)'(miss_pop);
 
       // Cover
+      // A beat of the open fragment goes in front of the held commands, which move up by one
       if (cover_taken) begin
-        pool_list[pool_write] <= cover_index;
+        for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+          if (pool_inserts && pool_behind[i]) begin
+            pool_list[i] <= pool_list[(i == 0) ? QUEUE_ENTRIES - 1 : i - 1];
+          end
+        end
+        pool_list[pool_place] <= cover_index;
         pool_write <= following(pool_write);
       end
       if (pool_taken) begin
@@ -519,34 +554,57 @@ module fru_bank
   logic [31:0] cover_key;
   logic        cover_valid;
 
-  // Slow fragment open at the stage
-  // Its later beats must follow it in the pool order with nothing between:
+  // Slow fragment open in the pool order
+  // Its beats must follow each other in the pool order with nothing between:
   // the pool stage holds the job engine's page reads while a passed fragment
-  // is open, so a completing beat between its beats could wait for ever.
-  // CMD_PASS beats never park, so their fragment continues in arrival order.
+  // is open, so a flush or a readout between its beats could wait for ever.
+  // Whether a beat passes is known only at the end of the stage, and a
+  // parked beat of the fragment takes the stage only when the arrival order
+  // is empty, so commands of other contexts can be taken while the fragment
+  // is open. They keep their verdict time, but they are held at the tail of
+  // the pool order: each later beat of the open fragment is put in front of
+  // them, and the pool stage starts none of them until the fragment's last
+  // beat is in the pool order. The held commands may open a passing fragment
+  // of their own, which is then the open one.
   logic             open_pass;
   logic [SET_W-1:0] open_set;
-  logic             open_parks;
+  logic             cover_foreign;
+  logic             held_open;
+  logic [SET_W-1:0] held_set;
+  logic             cover_opens;
+  logic             cover_closes;
+
+  assign cover_foreign = open_pass && cover_entry.set != open_set;
+  assign cover_opens = cover_side.op == OP_PASS && !cover_entry.last;
+  assign cover_closes = !cover_foreign && !cover_opens;
+  assign pool_inserts = !cover_foreign && held_count != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       open_pass <= 1'b0;
+      held_count <= '0;
+      held_open <= 1'b0;
     end else if (cover_taken) begin
-      open_pass <= cover_side.op == OP_PASS && !cover_entry.last;
+      if (cover_foreign) begin
+        held_count <= held_count + (INDEX_W + 1)'(1);
+        held_open <= cover_opens;
+      end else if (cover_closes && held_count != '0) begin
+        held_count <= '0;
+        open_pass <= held_open;
+      end else begin
+        open_pass <= cover_opens;
+      end
     end
     if (cover_taken) begin
-      open_set <= cover_entry.set;
-      open_parks <= cover_entry.kind != CMD_PASS;
+      if (cover_foreign) begin
+        held_set <= cover_entry.set;
+      end else if (cover_closes && held_count != '0) begin
+        open_set <= held_set;
+      end else begin
+        open_set <= cover_entry.set;
+      end
     end
   end
-
-  // Command of another context while the fragment is open
-  // A parked beat that turns to pass only at the stage has already let the
-  // next head of the arrival order in. That command parks, or waits if it
-  // cannot park, so that the fragment's next parked beat takes the stage.
-  logic cover_foreign;
-
-  assign cover_foreign = open_pass && cover_entry.set != open_set;
 
   // Register the stage's command itself
   // The stage's take and park decide late, so the next command is formed for
@@ -566,10 +624,6 @@ module fru_bank
   cover_t           outcome_miss_entry [OUTCOMES];
   cover_t           outcome_entry [OUTCOMES];
   logic             outcome_valid [OUTCOMES];
-  logic             outcome_open [OUTCOMES];
-  logic [SET_W-1:0] outcome_open_set [OUTCOMES];
-  logic             outcome_open_parks [OUTCOMES];
-  logic             outcome_next_beat [OUTCOMES];
   cover_t           cover_entry_next;
   logic             cover_valid_next;
   logic             select_miss_next;
@@ -591,28 +645,12 @@ module fru_bank
         outcome_miss_entry[o] = (miss_count == '0) ? main_entry : miss_second;
       end
 
-      // Take only the open fragment's next beat, from the list that holds it
-      // Whether a taken beat passes is known too late here, so every beat
-      // that is not its fragment's last holds the other sets' parked commands
-      // for one cycle, and open_pass decides from the next cycle on. Only a
-      // fragment known to pass (open_pass, or a beat of a slow context in
-      // the cycle that takes it) takes its next parked beat ahead of the
-      // arrival order; any other parked beat still waits for the arrival
-      // order to empty, so that the beats that were not parked keep their
-      // verdict latency.
-      outcome_open[o] = outcome_take[o] ? (cover_entry.kind != CMD_RELEASE && !cover_entry.last) : open_pass;
-      outcome_open_set[o] = outcome_take[o] ? cover_entry.set : open_set;
-      outcome_open_parks[o] = outcome_take[o] ? cover_entry.kind != CMD_PASS : open_parks;
-      outcome_next_beat[o] = outcome_open_parks[o] && (outcome_miss_left[o] != '0 || outcome_park[o])
-                             && outcome_miss_entry[o].set == outcome_open_set[o];
-      if (outcome_open[o] && (!outcome_take[o] || cover_entry.slow)) begin
-        outcome_select[o] = !reset && outcome_next_beat[o];
-      end else if (outcome_open[o]) begin
-        outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q && outcome_next_beat[o];
-      end else begin
-        outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
-                            && (outcome_miss_left[o] != '0 || outcome_park[o]);
-      end
+      // A parked command takes the stage only when the arrival order is empty
+      // The beats of a passing fragment that are parked wait for it too, so
+      // that the beats that were not parked keep their verdict latency; the
+      // pool order puts those beats ahead of the commands taken meanwhile.
+      outcome_select[o] = !reset && outcome_main_left[o] == '0 && !cmd_valid_q
+                          && (outcome_miss_left[o] != '0 || outcome_park[o]);
       outcome_entry[o] = outcome_select[o] ? outcome_miss_entry[o] : outcome_main_entry[o];
       outcome_valid[o] = !reset && (outcome_select[o] ? (outcome_miss_left[o] != '0 || outcome_park[o])
                                                       : (outcome_main_left[o] != '0 || cmd_valid_q));
@@ -683,7 +721,7 @@ module fru_bank
   assign pool_index = pool_list[pool_read];
   assign head_next_index = pool_taken ? pool_list[following(pool_read)] : pool_list[pool_read];
   assign head_control = queue_control[head_next_index];
-  assign ready_after = pool_count - (INDEX_W + 1)'(pool_taken);
+  assign ready_after = pool_ready - (INDEX_W + 1)'(pool_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -864,7 +902,6 @@ module fru_bank
     .entry_taken(cover_taken),
     .entry_side(cover_side),
     .entry_parked(select_miss),
-    .entry_foreign(cover_foreign),
     .main_valid(main_valid),
     .main_set(main_entry.set),
     .main_park(main_park),
@@ -1229,12 +1266,31 @@ module fru_bank
 
   assert property (cover_register_follows);
 
-  // Nothing of another context takes the stage between the beats of a slow fragment that passes
+  // Nothing of another context comes between the beats of a passing fragment in the pool order
+  bit               pool_pass_open = 1'b0;
+  logic [SET_W-1:0] pool_pass_set;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_pass_open <= 1'b0;
+    end else if (pool_taken) begin
+      pool_pass_open <= head_side.op == OP_PASS && !head_entry.last;
+      pool_pass_set <= head_entry.set;
+    end
+  end
+
   property pass_beats_together;
-    @(posedge clk) disable iff (reset || !verdict_check_armed) (open_pass && cover_taken) |-> cover_entry.set == open_set;
+    @(posedge clk) disable iff (reset || !verdict_check_armed) (pool_pass_open && pool_taken) |-> head_entry.set == pool_pass_set;
   endproperty
 
   assert property (pass_beats_together);
+
+  // The held commands never fill the queue, which would keep the open fragment's next beat out
+  property held_below_queue;
+    @(posedge clk) disable iff (reset || !verdict_check_armed) held_count < (INDEX_W + 1)'(QUEUE_ENTRIES);
+  endproperty
+
+  assert property (held_below_queue);
 `endif
 
   // Release reports, sent against credits

@@ -30,7 +30,6 @@ module fru_bank_rows
   output side_t          entry_side,
 
   input  logic           entry_parked,
-  input  logic           entry_foreign,
 
   // Head of the arrival order, taken at once or parked until its row is fetched
   input  logic           main_valid,
@@ -687,11 +686,10 @@ module fru_bank_rows
   end
 
   // The command leaves the coverage stage when its row, pages and alert room are there
-  // The head of the arrival order parks when it needs a row that is not cached, a command of its
-  // context is parked already, or a fragment of another context that passes is open
-  assign main_park = entry_valid && !entry_parked && entry_kind != CMD_PASS
-                     && (behind || (needs_row && !hit) || entry_foreign);
-  assign take = entry_valid && !entry_foreign && !main_park && !(new_row && !hit && row_valid[row_slot(victim_slot)] && fetch_busy)
+  // The head of the arrival order parks when it needs a row that is not cached or a command of its
+  // context is parked already
+  assign main_park = entry_valid && !entry_parked && entry_kind != CMD_PASS && (behind || (needs_row && !hit));
+  assign take = entry_valid && !main_park && !(new_row && !hit && row_valid[row_slot(victim_slot)] && fetch_busy)
                 && row_ready && !(normal && page_short) && alert_need <= alert_room;
   assign entry_taken = take;
   assign take_count = (take && normal) ? alloc_count : 2'd0;
