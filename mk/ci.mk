@@ -29,7 +29,7 @@ ci_early_options_hvar_fru := -D blocks=bare
 ci_timed = start=$$(date +%s); status=0; $(2) || status=$$?; \
   echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: ci ci-build ci-rest ci-lanes ci-checks ci-early ci-targets ci-scan ci-ring-node
+.PHONY: ci ci-build ci-rest ci-lanes ci-checks ci-early ci-targets ci-scan ci-ring-node ci-bench-runs
 
 # Top beside the rest
 # make -j 3 runs the two, and the rest gets two lanes.
@@ -48,7 +48,7 @@ ci-rest:
 ci-build: ci-flow synth-fru_context synth-hvar_fru
 
 # Longest first
-ci-lanes: ci-checks-fru_bank ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan ci-ring-node
+ci-lanes: ci-checks-fru_bank ci-checks-fru_context ci-early-fru_bank ci-early-hvar_fru ci-early-fru_context ci-targets ci-scan ci-ring-node ci-bench-runs
 
 ci-checks: $(addprefix ci-checks-,$(CI_LEVELS))
 
@@ -81,3 +81,10 @@ ci-scan: $(BUILD)/fru_bank/3_place.v
 ci-ring-node:
 	@echo "ci: ring node bench, from $$(date -u +%H:%M:%S)"
 	@$(call ci_timed,ring node bench,$(MAKE) --no-print-directory bench-ring-node)
+
+# Bench runs that sign-off's bench does not hold: the bank cases of a
+# refetch that meets a flush and of commands beside a fragment that passes
+CI_BENCH_RUNS := refetch_flush held_pass behind_pass
+ci-bench-runs:
+	@echo "ci: bench runs $(CI_BENCH_RUNS), from $$(date -u +%H:%M:%S)"
+	@$(call ci_timed,bench runs,$(MAKE) --no-print-directory $(addprefix bench-,$(CI_BENCH_RUNS)))
