@@ -813,8 +813,10 @@ of its own. The bank reports the worst latency of the beats that were not
 parked in ``stat_verdict_latency_max``, and an assertion checks the limit for
 each of them. A bank-alone stress run with five contexts and 2 cached rows
 (400 datagrams in random fragment order, at full rate and with gaps of 20%
-and 60%, seeds 1 to 3, run outside the project's testbench) gave at most 4
-cycles, and with 1 and 3 cached rows (seeds 1 to 3, full rate) at most 3
+and 60%, seeds 1 to 3, run outside the project's testbench on the bank's
+RTL before release 1.0) gave at most 4 cycles, and with 1 and 3 cached rows
+(seeds 1 to 3, full rate) at most 3 cycles; it was not run again on later
+releases. The runs of the project's testbench on release 1.6 read at most 3
 cycles.
 
 Pool stage

@@ -276,3 +276,41 @@ failed on it; the parked command's verdict has no bound of its own.
 
 The context partition's RTL is that of release 1.3. The banks and the top
 are laid out again.
+
+Changes of release 1.6
+----------------------
+
+Release 1.6 mends a defect of release 1.5's second change that runs at the
+top-level ports of release 1.5 found: a command parked behind a fragment
+that turned to pass waited for its verdict without bound. The testbench
+run, added in 668f2ea, fails on the RTL of release 1.5 (1eb6d38) and passes
+on the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Testbench run
+   * - 636e747
+     - A command of another context that takes a bank's coverage stage
+       while a fragment that passes is open is taken with its verdict and
+       held at the tail of the pool order; each later beat of the fragment
+       goes in front of the held commands, and the pool stage starts none
+       of them until the fragment's last beat has been taken. Parked beats
+       of such a fragment wait for an empty arrival order, like any parked
+       command, and a ``CMD_PASS`` no longer waits at the stage.
+     - ``behind_pass`` (on release 1.5, 1 error at 4 idle cycles: E's
+       beat, parked behind P's fragment, took the stage only after R's
+       fragment of 250 beats, and E's datagram left 285 cycles after its
+       beat, behind R's fragment)
+
+On the change, E's datagram leaves 35, 36, 38, 38 and 25 cycles after its
+beat for 4 to 0 idle cycles, ahead of R's fragment, and ``refetch_flush``
+and ``held_pass`` still pass. All 20 runs of ``make bench`` pass in 108 s
+at 4 threads, with the workload at 984 ingress and 941 egress beats per
+1,000 cycles, verdicts within 2 cycles, and one-beat fragments at 64
+cycles for 64. The four-state core reset run passes.
+
+The context partition's RTL is that of release 1.3. The banks and the top
+are laid out again.
