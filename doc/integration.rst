@@ -60,25 +60,25 @@ corner.
      - Slow corner
      - Fast corner
    * - Mean arrival of the top's ``clk`` registers
-     - 454.2 ps
-     - 279.5 ps
+     - 452.9 ps
+     - 266.8 ps
    * - Top's ``clk`` port registers, from that mean
-     - -14.7 to +8.9 ps
-     - -8.4 to +7.2 ps
+     - -26.0 to +16.5 ps
+     - -15.8 to +13.0 ps
    * - Mean arrival of the ``ring_clk`` registers
-     - 206.7 ps
-     - 130.2 ps
+     - 214.3 ps
+     - 133.4 ps
    * - ``ring_clk`` port registers, from that mean
-     - -0.5 to +5.9 ps
-     - -2.0 to +5.1 ps
+     - -2.7 to +13.1 ps
+     - -3.5 to +10.9 ps
 
-The figures come from the project's flat clock check of the release 1.5
-layouts (top of commit de9775a) on the parasitics of each level's whole
-sign-off run, and take the mean of early and late arrival with the derates
-applied. The typical corner was not measured. The insertion delay of every
-flop and SRAM clock pin is at most 519.4 ps at the slow corner with the late
-derate, and the core skew over all levels is 73.9 ps at the slow corner and
-48.3 ps at the fast corner.
+The figures come from the project's flat clock check of the release 1.6
+layouts (commit 43f3c47) on the parasitics of each level's whole sign-off
+run, and take the mean of early and late arrival with the derates applied.
+The typical corner was not measured. The insertion delay of every flop and
+SRAM clock pin is at most 531.8 ps at the slow corner with the late derate,
+and the core skew over all levels is 91.8 ps at the slow corner and 80.7 ps
+at the fast corner.
 
 Resets
 ======
